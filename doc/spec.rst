@@ -1,0 +1,331 @@
+.. =============================================================================
+.. spec.rst  Andesite-MXU specification
+.. =============================================================================
+
+==========================
+Andesite-MXU Specification
+==========================
+
+1 Design
+========
+
+Andesite-MXU is the INT8 outer-product matrix engine of one server CPU core.
+It takes decoded ops from the core's issue stage, keeps NREG operand
+registers of 32 INT8 values in standard-cell flops, multiplies them in an
+array of 32 signed 8x8 multipliers that feed eight 4-way dot products, and
+accumulates the dot products into 32 tiles of 8x8 INT32 values held in four
+single-port SRAM banks. One accumulator row of eight INT32 values is read,
+updated and written back every cycle, so an outer-product accumulate (OPA) of
+eight rows issues every 8 cycles at peak.
+
+The block is one flat hardened level, ``mxu``, in ASAP7 at 0.9 GHz. It holds
+about 52,000 standard cells and four fakeram7_64x256 macros. The chip carries
+64 copies, one per core, so the block is sized for area first.
+
+What is seen at the ports and registers is given in the interface
+specification (Andesite-MXU Interface Specification). This document gives the
+implementation: units, pipeline, scheduling, clocks, floorplan and budgets.
+
+2 Units
+=======
+
+The engine is built from the units below. Instance names are fixed because
+the floorplan scripts and the register file report find cells by them.
+
+=============== ============ ====================================================
+Instance        Module       Contents
+=============== ============ ====================================================
+u_sched         mxu_sched    op queue (4), completion tracker (8), row
+                             sequencer, LOAD lane, hazard scoreboard, bank
+                             conflict check, forwarding select, store credits
+u_opreg         mxu_opreg    NREG x 256 flops, A, B and store read ports, fill
+                             and move write ports
+u_array         mxu_array    A and B operand registers, 32 signed 8x8
+                             multipliers, eight 4-way dot products
+u_rowpath       mxu_rowpath  stage control, bank ports, row select, forwarding,
+                             eight INT32 adders, W register
+u_bank0..3      mxu_sram     SRAM wrapper around fakeram7_64x256 (u_ram)
+u_fill          mxu_fill     two-entry fill buffer whose head is the input
+                             register
+u_store         mxu_store    six-entry store queue whose head drives the port
+u_regs          mxu_regs     register port handshake, synchronizers, CTRL and
+                             counters
+=============== ============ ====================================================
+
+SRAMs, clock gates and synchronizers are instantiated only through the
+wrappers mxu_sram, mxu_clock_gate (ICGx1 with SE on scan_en), mxu_sync and
+mxu_reset_sync.
+
+3 Size parameter
+================
+
+NREG sets the number of operand registers, from 6 to 12. It changes neither
+the op encoding nor the throughput. It is set from the first full synthesis to
+bring the total nearest 52,000 cells. The value and the cell counts by unit
+are recorded with the synthesis run in the runs table.
+
+4 Row pipeline
+==============
+
+4.1 Stages
+----------
+
+A row passes six stages, one per cycle. The scheduler registers a row at its
+pick edge P. An op accepted at edge 0 is picked at edge 1 at the earliest.
+
+===== ============ ===========================================================
+Stage Cycle        Work
+===== ============ ===========================================================
+S     P-1 to P     hazard, conflict and credit checks; the row is registered
+R     P to P+1     A group read every OPA row, B read on the first OPA row
+M     P+1 to P+2   32 products registered
+D     P+2 to P+3   eight dot sums registered; bank read address presented,
+                   the SRAM reads at edge P+3
+A     P+3 to P+4   SRAM row or forwarded row, plus dot sums, into the W
+                   register; a store beat enters the store queue at P+4
+W     P+4 to P+5   W register drives the bank, written at P+5; MOVE writes
+                   its register at P+5
+===== ============ ===========================================================
+
+An OPA accepted at edge 0 writes its first row at edge 6, which is within the
+architectural limit of 8 cycles. No stage can be added to this path.
+
+Tile t row r is stored in bank r mod 4 at bank address {t, r[2]}. OPA and
+ZERO take eight row slots, rows 0 to 7 in order. STORE and MOVE take one.
+
+4.2 Scheduling rules
+--------------------
+
+The scheduler starts at most one row-path op (OPA, ZERO, STORE, MOVE) and one
+LOAD in a cycle, each kind in acceptance order. Four rules keep the row path
+correct.
+
+1. Bank conflict. The row picked at P reads at P+3, and the row picked at P-2
+   writes at P+3. If the earlier row writes and the candidate reads the same
+   bank, the scheduler picks nothing in that cycle and counts one CONFLICT
+   cycle. Within an op, rows r and r-2 lie in different banks, so a bubble
+   only falls between ops. In a stream of eight-row ops each edge reads and
+   writes different banks, so back-to-back OPAs, also into one tile, run with
+   no bubble.
+2. Forwarding. If the row picked at P-1 writes the same tile row that the
+   candidate reads, the candidate's A stage takes the W register instead of
+   the SRAM output. This select and the 32-bit add form the single-cycle loop
+   of the A stage.
+3. Operand registers. Each register has a pending-write bit, set when a LOAD
+   or MOVE to it starts and cleared when its write lands. An op that reads a
+   register waits while the bit is set or while an older LOAD to it has not
+   started. A LOAD waits until every older op has finished reading its
+   register, every older write to it has landed, and no older row-path op that
+   has not started reads or writes it. A LOAD may therefore start ahead of an
+   older row-path op only when they share no register.
+4. Store credits. A STORE starts only with one of six credits, which returns
+   when its beat is transferred on the L2 store port. The row path therefore
+   never stalls once an op has started.
+
+B is read once per OPA and held. A is read for every row, so a register used
+as A stays busy for eight R stages. A LOAD starts when the fill buffer head is
+valid, writes its register one edge later and frees the head.
+
+4.3 Completion tracker
+----------------------
+
+The tracker holds the tags of accepted ops in acceptance order, eight
+entries, and is allocated when an op is accepted. op_ready is low while it is
+full. Starting an op never needs a new entry, so a full tracker cannot block
+an older op that holds an entry, and every op drains once the L2 ports move.
+The head entry is retired with one completion once its op is done, as the
+interface specification defines done.
+
+4.4 Store queue size
+--------------------
+
+A STORE picked at P takes a credit, enters the queue at P+4 and leaves at P+5
+at the earliest, and the returned credit can be used for a pick at P+6. Six
+credits therefore sustain one row STORE per cycle, so a tile drains in eight
+cycles. A queue of two would give two beats every six cycles and hold up the
+in-order row path behind a tile drain.
+
+4.5 Sustained throughput
+------------------------
+
+Throughput is measured by the testbench's workload run. It runs six tile
+jobs, each a ZERO, 32 back-to-back OPAs into the tile with the LOADs of the
+next operands overlapping them, and eight row STOREs. The figure ``cpi`` is
+the number of cycles from the first acceptance to the last completion,
+divided by the number of OPAs, so ZERO, STOREs, pipeline fill and drain are
+included. The row slots alone give (8 + 256 + 8) / 32 = 8.5. The limit is
+9.0.
+
+5 Clocks, resets and modes
+==========================
+
+5.1 Clocks
+----------
+
+The compute clock is the L2 pipeline clock of 1.8 GHz divided by two, so the
+L2 ports are timed synchronously on ``clk`` at the boundary. The register
+port runs on its own clock.
+
+======== =========== ========== ==============================================
+Clock    Functional  Scan shift Registers
+======== =========== ========== ==============================================
+clk      1111 ps     10 ns      all but the register port's own
+cfg_clk  5 ns        10 ns      register port handshake, about 90 flops
+======== =========== ========== ==============================================
+
+5.2 Crossings
+-------------
+
+The register port crosses into ``clk`` by a four-phase request and
+acknowledge. Each level passes a two-flop synchronizer. The address, write
+data and write flag are held in ``cfg_clk`` registers while the request is
+high, and the read data is held in a ``clk`` register before the acknowledge
+rises, so every multi-bit value is stable while it is sampled. The held
+registers have no reset.
+
+5.3 Resets
+----------
+
+``rst_n`` and ``cfg_rst_n`` each pass a two-flop synchronizer in their own
+domain and drive synchronous resets. Every flop has a synchronous reset or
+none. Each reset must be held for at least 16 ``clk`` cycles and 8 ``cfg_clk``
+cycles with both clocks running. The length is set by the handshake: when a
+compute reset meets a read whose acknowledge is on its way to the
+configuration side, that side must see the acknowledge, or see it withdrawn,
+and lower its request before the compute side leaves reset, or the compute
+side would perform the read again. 8 ``cfg_clk`` cycles cover the two-flop
+synchronizer, the capture edge and the request's return through the compute
+synchronizer with margin. The configuration reset needs the same length so
+that a stale acknowledge has fallen before that side accepts a new request.
+
+The behaviour of each reset seen at the ports is given in the interface
+specification, section 7.
+
+5.4 Modes
+---------
+
+========= ========= ===========================================================
+Mode      scan_en   Use
+========= ========= ===========================================================
+func      0         functional, clocks as above
+shift     1         scan shift at 100 MHz on both clocks
+========= ========= ===========================================================
+
+Every flop is scanned. There are 16 chains. Chain 15 holds the ``cfg_clk``
+flops and chains 0 to 14 the ``clk`` flops, so no chain crosses a clock
+domain. No chain ends on the first stage of a synchronizer. ASAP7 has no
+scan-replace support, so flops are swapped to SDFH cells and stitched by
+location after global placement by the project's own scripts. The SDFH cells
+drive only QN, so data inverts at every flop along a chain.
+
+6 Memories
+==========
+
+Each bank is a fakeram7_64x256 of 33.25 x 46.8 um with all signal pins on its
+left edge on M4. It reads in 218 ps and needs 50 ps of setup and hold. Its
+Liberty view is typical only, so it is timed with a 10% derate at every
+corner, and timing figures that rest on it are estimates. The kit ships only a
+stub for its behaviour, so the project has its own model with one read or
+write per cycle.
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+The outline is a rectangle whose aspect ratio is at most 1.3, set for 56%
+utilization. Utilization is standard cells and macros over the core area,
+measured at the floorplan on the netlist with its scan flops, before taps,
+buffers and the clock tree. The outline follows from the first full
+synthesis and is fixed at RTL freeze. The derivation and the fixed figures are
+given with the synthesis run in the runs table.
+
+7.2 Regions
+-----------
+
+The floorplan follows the data flow from the L2 pins on the north edge to the
+banks in the south.
+
+======================= ======================================= ===============
+Region                  Place                                   Orientation
+======================= ======================================= ===============
+Banks 0 and 2           south-west corner, flush with the west  MY, pins face
+                        and south core edges, stacked            east
+Banks 1 and 3           south-east corner, flush with the east  R0, pins face
+                        and south core edges, stacked            west
+Row path                channel between the bank columns, at
+                        the bank pin faces
+Multiplier array        above the row path
+Operand register file   north band east of the control corner
+L2 ports                along the north edge
+Scheduler and register  north-west corner above banks 0 and 2
+port
+======================= ======================================= ===============
+
+The register file region is sized for NREG 12 at no more than 60% local cell
+density, because its read muxes, the A fan-out and the B bus meet the fill
+writes there. Slicing it by 32-bit group keeps B local to each dot-product
+column, so only the A bus and the fill bus run across the band.
+
+7.3 Pins
+--------
+
+West pins lie above the west bank column on M4 and M6. North pins lie on M5
+and M7, with the L2 data ordered by 32-bit group to line up with the register
+file slices. Scan pins lie on the south edge between the bank columns.
+Signals use M1 to M7. M8 and M9 belong to the core's grid.
+
+8 Power grid
+============
+
+The grid uses M1 and M2 rails and straps on M5, M6 and M7. The block's supply
+pins are its M7 straps, on which the core's M8 straps land. Each bank's M4
+supply pins are strapped on M5.
+
+Static IR drop is limited to 3% of the supply per rail. The drop of the
+core's M8 and M9 grid adds to the block's, so the block is designed for 2%
+and leaves 1% to the core. The analysis is fed only where the core's M8
+straps cross the block's M7 supply straps. The integration notes give the
+strap pitch assumed. Each bank adds 3.5 mW at full rate.
+
+9 Clock tree
+============
+
+The ``clk`` tree is built from the west ``clk`` pin over the register file,
+array and row path. The bank clock pins are tapped from a higher level of the
+tree, so the banks are clocked slightly ahead of the flops that drive their
+inputs. That covers the 50 ps hold at the bank inputs and gives the read path
+more time, and it costs setup on the write-data and address paths into the
+banks, which have over 400 ps to spare. The ``cfg_clk`` tree is small and
+lies in the north-west corner.
+
+10 Budgets
+==========
+
+10.1 Stage budgets
+------------------
+
+Each stage must fit 1111 ps less 33 ps of setup uncertainty and the 5%
+derate at the slow corner (SS, 0.63 V, 100 C), which leaves about 1027 ps of
+derated path including clock-to-output and setup. The targets at placement
+are as follows.
+
+============================================== =============
+Path                                           Target
+============================================== =============
+Register file read to operand registers        700 ps
+Multiply, with the A fan-out to eight columns  850 ps
+Dot sums                                       600 ps
+Bank read (240 ps with derate), select, add    850 ps
+W register to bank write data (50 ps setup)    450 ps
+L2 input pin to first flop, flop to L2 pin     450 ps
+============================================== =============
+
+The port budgets leave 1111 - 555 = 556 ps inside the block on the L2 ports
+and 666 ps on the core ports, so every port has a register next to its pin.
+
+10.2 Threshold voltage
+----------------------
+
+SLVT cells are limited to 25% of cells. Flops and the clock tree use LVT.
