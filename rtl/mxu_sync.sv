@@ -1,0 +1,28 @@
+// =============================================================================
+// mxu_sync.sv  Two-flop synchronizer
+// =============================================================================
+
+module mxu_sync #(
+  parameter int               WIDTH       = 1,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] first_stage;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      first_stage <= RESET_VALUE;
+      q           <= RESET_VALUE;
+    end
+    else begin
+      first_stage <= d;
+      q           <= first_stage;
+    end
+  end
+
+endmodule
