@@ -126,6 +126,62 @@ B is read once per OPA and held. A is read for every row, so a register used
 as A stays busy for eight R stages. A LOAD starts when the fill buffer head is
 valid, writes its register one edge later and frees the head.
 
+The ordering models of section 4.6 settled the exact form of rule 3 and of
+the LOAD lane:
+
+* A LOAD registered at edge L writes at L+1, so a read in the cycle from L to
+  L+1 still sees the old value. A LOAD to an OPA's A register may start at the
+  edge that picks the OPA's last row. A register STORE keeps its register
+  busy while it is in its R or M stage. A started OPA never holds a LOAD on
+  its B register, because B is read in the first R stage.
+* A LOAD may start only on a fill beat that no earlier LOAD has claimed. A
+  LOAD in its write cycle still holds the head, so the next LOAD waits for
+  the following beat or for the pop. Without this rule two LOADs back to back
+  take one beat, and the fill stream shifts by one.
+* A MOVE waits like a reader of its destination: while its pending bit is set
+  or an older LOAD to it has not started. It needs no check against older
+  readers, because it writes at P+5, after every older read.
+* A register number of NREG or more causes no hazard, sets no pending bit and
+  makes no register busy. The op keeps its place in its lane.
+* A rule 1 bubble only falls ahead of an op's first row, so reader tracking
+  does not count bubbles.
+* A pending bit is never bypassed. A reader is picked one edge after the
+  write lands at the earliest.
+* A credit returned by a transfer at edge n is first used by a STORE picked
+  at edge n+1.
+
+4.6 Ordering models
+-------------------
+
+Two Murphi models, run by ``make model`` outside CI, check the ordering rules
+at the smallest sizes at which requests collide.
+
+The message model holds the op, fill beat, store beat and completion
+messages, with a queue of 3, a tracker of 5, two store credits, two operand
+registers and out-of-range register numbers. A message that a state does not
+expect is an error. It checks that beats pair with ops in acceptance order,
+that every op completes once and in order, that a STORE completes only after
+its beat is transferred, and that the engine always drains under any store
+stall, also when the L2 side holds fill beats until older store beats have
+left. It leaves out cycle timing, register data, beats offered before their
+LOAD, ENABLE, counters and resets.
+
+The pipeline model runs the S, R, M, D, A and W stages cycle by cycle with the
+op queue, tracker, pending bits, reader tracking, rule 1 bubbles, W
+forwarding, credits, fill buffer and store queue. Every bank row, register,
+beat and W value carries the number of the op that wrote it, so a stale read
+anywhere is an error. It checks that no bank is read and written at one edge,
+that every read sees the latest older write, that beats leave in STORE order,
+and that the engine always drains. Tiles have four rows instead of eight, so
+an A register is busy for four R stages, and the second tile stands in for
+the other row of each bank. It leaves out illegal ops, ENABLE, counters,
+resets and arithmetic, and its drain check runs with a tracker of 3.
+
+Each model was seen to fail with each rule broken in turn. The contract first
+given to the models lacked the fill-beat claim and the MOVE checks above, and
+the models found a counterexample for each. Every counterexample is a case of
+the testbench.
+
 4.3 Completion tracker
 ----------------------
 
