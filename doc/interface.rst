@@ -281,8 +281,9 @@ written value. A read returns the value at the clk edge at which the engine
 performs it.
 
 reg_rdata holds the data of the most recent read. A write, and a
-configuration reset, leave it unchanged. It is undefined before the first
-read.
+configuration reset, leave it unchanged, except that a read answered at the
+second ``cfg_clk`` edge that samples cfg_rst_n low may load it while its
+acknowledge is withheld. It is undefined before the first read.
 
 7 Resets
 ========

@@ -11,7 +11,7 @@ import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
-from mxu_model import (CONFLICT, CTRL, ILLEGAL, LOAD, MOVE, OPA, OPCOUNT, ROWS, STALL, STATUS, STORE,
+from mxu_model import (CONFLICT, CTRL, ILLEGAL, LOAD, MOVE, NREG, OPA, OPCOUNT, ROWS, STALL, STATUS, STORE,
                        WORD_MASK, ZERO, Engine, Op, decode)
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
@@ -21,7 +21,8 @@ CASES = ROOT / "tests" / "cases"
 # Command words read by tb/mxu_tb.sv
 # =============================================================================
 # word[7:0] code, [31:8] p, [63:32] a, [95:64] b, [127:96] c; a store line is
-# the known mask of the eight words, then the beat
+# the known mask of the eight words, then the beat. An op's b holds the gap
+# (15:0), the fill latency (29:16), no queue entry (30) and an early beat (31).
 
 CMD_OP = 0x01
 CMD_IDLE = 0x02
@@ -43,6 +44,9 @@ CMD_BEATS_WITHIN = 0x11
 CMD_REPEAT = 0x12
 CMD_RATE_MARK = 0x13
 CMD_RATE_CHECK = 0x14
+CMD_FILL_MARK = 0x15
+CMD_FILLS_WITHIN = 0x16
+CMD_REQUEST_HOLD = 0x17
 
 READY_ALWAYS = 0
 READY_RANDOM = 1
@@ -94,15 +98,17 @@ class Case:
         # A one-row read behind a row write in flight may meet a conflict
         # bubble. OPA rows never do: rows r and r-2 of a stream of eight-row
         # ops always lie in different banks.
-        reads_row = decoded.opcode == MOVE or (decoded.opcode == STORE and decoded.src == 0)
+        reads_row = self.engine.row_slots(decoded) == 1 and (decoded.opcode == MOVE or decoded.src == 0)
         if reads_row and self.writers_since_idle and not predicted:
             self.engine.counter_known[CONFLICT] = False
         if decoded.opcode in (OPA, ZERO):
             self.writers_since_idle = True
 
         self.since_idle.append(word)
-        latency = max(0, min(latency, 0x7FFF))
-        self.word(CMD_OP, p=word >> 32, a=word, b=(gap & 0xFFFF) | latency << 16 | int(early) << 31)
+        latency = max(0, min(latency, 0x3FFF))
+        unqueued = not self.engine.queued(decoded)
+        self.word(CMD_OP, p=word >> 32, a=word,
+                  b=(gap & 0xFFFF) | latency << 16 | int(unqueued) << 30 | int(early) << 31)
         return result
 
     def repeat(self, op, count, **options):
@@ -142,33 +148,105 @@ class Case:
     def burst(self, ops):
         """Ops sent back to back from idle, with CONFLICT predicted.
 
-        The prediction follows the row schedule of the specification: rows are
-        picked one per cycle in order, an op accepted at edge k is picked at
-        edge k+1 at the earliest, and a row that reads a bank is held one cycle
-        while the row picked two edges earlier writes that bank. A LOAD takes
-        no row. An entry is an Op or a pair of an Op and its options.
+        The prediction follows the row schedule of the specification. Ops are
+        accepted one per cycle while fewer than four queued ops wait, and an
+        op accepted at edge k starts at edge k+1 at the earliest. Rows are
+        picked one per cycle in order, and a row that reads a bank is held one
+        cycle while the row picked two edges earlier writes that bank. An op
+        that uses a register starts two edges after an older LOAD to it, and
+        six after an older MOVE to it. A LOAD starts one at a time, once older
+        ops have read its register (OPA A on its last row, B on its first)
+        and older MOVEs to it have written. LOADs in a burst have their beat
+        buffered early, or wait far longer than the burst. An entry is an Op
+        or a pair of an Op and its options.
         """
         assert not self.since_idle, "a burst starts from idle"
         entries = [entry if isinstance(entry, tuple) else (entry, {}) for entry in ops]
+        assert len(entries) <= 8, "a burst fits the completion tracker"
+        assert sum(op.opcode == STORE for op, _ in entries) <= 6, "a burst fits the store credits"
+        never = float("inf")
         picks = {}
-        edge = 1
+        row_free = 1
+        load_free = 1
+        accepted = []
+        leaves = []
+        load_starts = {}
+        move_picks = {}
+        read_ends = {}
+        late = False
+        early_loads = 0
         bubbles = 0
-        for accepted, (op, _) in enumerate(entries):
-            edge = max(edge, accepted + 1)
+        for op, options in entries:
+            edge = accepted[-1] + 1 if accepted else 0
+            while sum(1 for taken, left in zip(accepted, leaves) if taken < edge <= left) >= 4:
+                edge += 1
+                assert edge < 1000, "a burst whose queue never drains"
+            accepted.append(edge)
+            reads, writes = self.engine.operands(op)
+
+            # LOAD lane
             if op.opcode == LOAD:
-                rows = []
-            elif op.opcode in (OPA, ZERO):
+                if options.get("early") and options.get("latency", 0) == 0 and not late:
+                    early_loads += 1
+                    assert early_loads <= 2, "a burst buffers two beats"
+                    start = max(edge + 1, load_free, *(read_ends.get(register, 0) for register in writes))
+                else:
+                    assert options.get("latency", 0) >= 100, "a LOAD in a burst has its beat early or very late"
+                    late = True
+                    start = never
+                for register in writes:
+                    load_starts[register] = start
+                load_free = start + 2
+                leaves.append(start)
+                continue
+
+            # row path
+            slots = self.engine.row_slots(op)
+            if slots == 0:
+                leaves.append(-1)
+                continue
+            earliest = max(row_free, edge + 1)
+            for register in reads + writes:
+                earliest = max(earliest, load_starts.get(register, -2) + 2, move_picks.get(register, -6) + 6)
+            assert earliest < never, "a burst op waits for a late beat"
+            if slots == ROWS:
                 rows = [(row % 4, op.opcode == OPA, True) for row in range(ROWS)]
             elif op.opcode == STORE and op.src == 1:
                 rows = [(None, False, False)]
             else:
                 rows = [(op.row % 4, True, False)]
-            for bank, reads, writes in rows:
-                while reads and picks.get(edge - 2, (None, False, False))[2] and picks[edge - 2][0] == bank:
+            edge = earliest
+            first = None
+            for bank, reads_bank, writes_bank in rows:
+                while reads_bank and picks.get(edge - 2, (None, False, False))[2] and picks[edge - 2][0] == bank:
                     bubbles += 1
                     edge += 1
-                picks[edge] = (bank, reads, writes)
+                picks[edge] = (bank, reads_bank, writes_bank)
+                first = edge if first is None else first
                 edge += 1
+            row_free = edge
+            leaves.append(first)
+
+            # when a LOAD to each register of the op may start
+            if op.opcode == OPA:
+                if op.ra in reads:
+                    read_ends[op.ra] = max(read_ends.get(op.ra, 0), first + ROWS)
+                if op.rb in reads:
+                    read_ends[op.rb] = max(read_ends.get(op.rb, 0), first + 1)
+            elif op.opcode == STORE:
+                for register in reads:
+                    read_ends[register] = never
+            else:
+                for register in writes:
+                    move_picks[register] = first
+                    read_ends[register] = max(read_ends.get(register, 0), first + 6)
+
+        # a register number out of range is never shared with a LOAD here
+        numbers = [{op.ra, op.rb} if op.opcode == OPA else {op.ra} for op, _ in entries]
+        for index, (op, _) in enumerate(entries):
+            if op.opcode == LOAD and op.ra >= self.engine.nreg:
+                assert all(op.ra not in other for position, other in enumerate(numbers) if position != index)
+
         for op, options in entries:
             self.op(op, predicted=True, **options)
         if self.engine.counter_known[CONFLICT]:
@@ -240,6 +318,10 @@ class Case:
             self.writers_since_idle = False
             self.stall_marked = True
 
+    def request_hold(self, cycles):
+        """cfg_clk cycles for which reg_req stays high after reg_ack is seen."""
+        self.word(CMD_REQUEST_HOLD, a=cycles)
+
     def stall_mark(self, base):
         assert not self.since_idle
         self.write(STALL, base)
@@ -273,6 +355,14 @@ class Case:
     def rate_check(self, count, cycles):
         """The count completions after the rate mark, first to last within cycles."""
         self.word(CMD_RATE_CHECK, a=count, b=cycles)
+
+    def fill_mark(self):
+        """Marks the acceptance of the next LOAD."""
+        self.word(CMD_FILL_MARK)
+
+    def fills_within(self, count, cycles):
+        """count fill beats taken after the marked LOAD, within cycles of its acceptance."""
+        self.word(CMD_FILLS_WITHIN, a=count, b=cycles)
 
     def end(self):
         self.word(CMD_END)
@@ -352,7 +442,7 @@ class Case:
         self.load_all(latency=2)
         self.zero_all(tiles)
         for _ in range(len(tiles) * 2):
-            self.opa(self.rng.choice(tiles), self.rng.randrange(8), self.rng.randrange(8))
+            self.opa(self.rng.choice(tiles), self.rng.randrange(NREG), self.rng.randrange(NREG))
         self.load_all(latency=2)
         self.idle()
 
@@ -387,13 +477,14 @@ def run_workload():
     case.idle()
 
     case.measure()
+    pairs = NREG // 2
     job = 0
     for tile in (3, 17, 8, 30, 21, 12):
         case.zero(tile)
         for step in range(32):
-            pair = job % 4
+            pair = job % pairs
             case.opa(tile, 2 * pair, 2 * pair + 1)
-            case.load(2 * pair + (job & 1), latency=case.rng.randrange(1, 7))
+            case.load(2 * pair + (job // pairs & 1), latency=case.rng.randrange(1, 7))
             job += 1
         case.check_tile(tile)
     case.idle()
@@ -437,22 +528,37 @@ def run_ops():
     case.check_tile(6)
     case.idle()
 
-    # MOVE and STORE of every row
+    # MOVE and STORE of every row, into the upper registers too
     for row in range(8):
-        case.move(2, row, row % nreg)
-        case.store_register(row % nreg)
+        case.move(2, row, nreg - 1 - row)
+        case.store_register(nreg - 1 - row)
     case.check_registers()
     case.idle()
 
-    # reserved opcodes and out-of-range registers
+    # the last legal register in every role
+    top = nreg - 1
+    case.load(top, latency=2)
+    case.opa(4, top, 0)
+    case.opa(4, 1, top)
+    case.move(4, 5, top)
+    case.store_register(top)
+    case.opa(2, top, top)
+    case.check_tile(4)
+    case.check_tile(2)
+    case.idle()
+    case.check_counters()
+
+    # reserved opcodes, and every out-of-range register in every role
     for opcode in (0, 6, 7):
         case.reserved(opcode)
-    case.opa(4, nreg, 1)
-    case.opa(4, 2, nreg + 3)
+    for register in range(nreg, 16):
+        case.opa(4, register, case.rng.randrange(nreg))
+        case.opa(4, case.rng.randrange(nreg), register)
+        case.load(register, latency=case.rng.randrange(0, 6))
+        case.store_register(register)
+        case.move(4, register % 8, register)
     case.opa(4, 15, 15)
     case.check_tile(4)
-    case.move(4, 1, nreg + 1)
-    case.move(4, 2, 15)
     case.check_registers()
     case.idle()
     case.check_counters()
@@ -469,7 +575,7 @@ def run_ops():
     case.check_counters()
 
     # a row STORE ignores ra
-    for register in (nreg, 12, 15):
+    for register in range(nreg, 16):
         case.op(Op(STORE, tile=0, row=register % 8, ra=register, src=0))
     case.idle()
     case.check_counters()
@@ -504,19 +610,19 @@ def run_hazards():
         for reader in (STORE, MOVE):
             for row in range(8):
                 tile = case.rng.choice(tiles)
-                first = Op(writer, tag=case.rng.getrandbits(8), tile=tile, ra=case.rng.randrange(8), rb=case.rng.randrange(8))
+                first = Op(writer, tag=case.rng.getrandbits(8), tile=tile, ra=case.rng.randrange(NREG), rb=case.rng.randrange(NREG))
                 if reader == STORE:
                     second = Op(STORE, tag=case.rng.getrandbits(8), tile=tile, row=row, src=0)
                     case.burst([first, second])
                 else:
-                    register = case.rng.randrange(8)
+                    register = case.rng.randrange(NREG)
                     second = Op(MOVE, tag=case.rng.getrandbits(8), tile=tile, row=row, ra=register)
                     third = Op(STORE, tag=case.rng.getrandbits(8), ra=register, src=1)
                     case.burst([first, second, third])
                 case.idle()
             if writer == ZERO:
-                case.burst([Op(OPA, tag=case.rng.getrandbits(8), tile=tile, ra=case.rng.randrange(8),
-                               rb=case.rng.randrange(8)) for tile in tiles])
+                case.burst([Op(OPA, tag=case.rng.getrandbits(8), tile=tile, ra=case.rng.randrange(NREG),
+                               rb=case.rng.randrange(NREG)) for tile in tiles])
                 case.idle()
         case.read(CONFLICT)
 
@@ -532,18 +638,18 @@ def run_hazards():
     case.read(CONFLICT)
 
     # back-to-back OPAs into one tile, then into alternating tiles
-    case.burst([Op(ZERO, tag=1, tile=14)] + [Op(OPA, tag=2 + step, tile=14, ra=step % 8, rb=(step + 3) % 8) for step in range(3)])
+    case.burst([Op(ZERO, tag=1, tile=14)] + [Op(OPA, tag=2 + step, tile=14, ra=step + 8, rb=(step + 3) % NREG) for step in range(3)])
     case.idle()
     case.rate_mark()
     for step in range(12):
-        case.opa(14, step % 8, (5 * step + 1) % 8)
+        case.opa(14, step % NREG, (5 * step + 1) % NREG)
     case.idle()
     case.rate_check(12, 11 * 8)
     case.check_tile(14)
     case.idle()
     case.rate_mark()
     for step in range(8):
-        case.opa((1, 22)[step % 2], (step + 2) % 8, step % 8)
+        case.opa((1, 22)[step % 2], (step + 6) % NREG, step + 4)
     case.idle()
     case.rate_check(8, 7 * 8)
     case.check_tile(1)
@@ -554,7 +660,7 @@ def run_hazards():
     case.store_ready(READY_RANDOM, percent=50)
     for step in range(16):
         tile = case.rng.choice(tiles)
-        register = case.rng.randrange(8)
+        register = case.rng.randrange(NREG)
         if step % 2:
             case.store_row(tile, case.rng.randrange(8))
             case.store_register(register)
@@ -565,13 +671,13 @@ def run_hazards():
     case.store_ready(READY_ALWAYS)
     case.opa(1, 0, 1)
     case.store_row(1, 7)
-    case.store_register(3)
+    case.store_register(10)
     case.store_row(1, 6)
     case.store_register(3)
     case.idle()
 
     # MOVE r, then LOAD r with its beat buffered early, then OPA reading r
-    for register in range(8):
+    for register in range(NREG):
         tile = case.rng.choice(tiles)
         case.move(tile, case.rng.randrange(8), register)
         case.load(register, early=True, latency=0)
@@ -579,17 +685,17 @@ def run_hazards():
         case.store_register(register)
         case.check_tile(tile)
         case.idle()
-    for register in range(4):
+    for register in (0, 5, 8, 11):
         case.load(register, early=True, latency=0)
-        case.move(27, register, register, gap=2)
+        case.move(27, register % 8, register, gap=2)
         case.load(register, latency=0)
-        case.opa(9, register, (register + 1) % 8)
+        case.opa(9, register, (register + 1) % NREG)
         case.check_tile(9)
         case.idle()
 
     # LOAD r while an older OPA reads r, and OPA after LOAD r
-    for register in range(8):
-        other = (register + 5) % 8
+    for register in range(NREG):
+        other = (register + 5) % NREG
         case.opa(22, register, other)
         case.load(register, latency=case.rng.randrange(0, 3))
         case.load(other, latency=case.rng.randrange(0, 3))
@@ -599,8 +705,8 @@ def run_hazards():
         case.idle()
 
     # LOAD r behind a queued op that reads or writes r, with its beat buffered
-    for register in range(8):
-        other = (register + 3) % 8
+    for register in range(NREG):
+        other = (register + 3) % NREG
         for reader in range(4):
             case.opa(9, other, other)
             if reader == 0:
@@ -610,19 +716,19 @@ def run_hazards():
             elif reader == 2:
                 case.store_register(register)
             else:
-                case.move(14, register, register)
+                case.move(14, register % 8, register)
             case.load(register, early=True, latency=0)
             case.load(other, early=True, latency=0)
             case.opa(27, register, other)
             case.store_register(register)
             case.check_tile(1, rows=(0, 5))
-            case.check_tile(27, rows=(register,))
+            case.check_tile(27, rows=(register % 8,))
             case.idle()
 
     # LOADs waiting for a late beat hold no unrelated op back
     for waiting in (1, 2, 3):
         for variant in range(4):
-            registers = case.rng.sample(range(8), 8)
+            registers = case.rng.sample(range(NREG), 8)
             loads = registers[:waiting]
             free = registers[waiting:]
             case.drain_mark()
@@ -650,7 +756,7 @@ def run_hazards():
     # an op that uses r behind queued LOADs, the last one to r
     for waiting in (1, 2, 3):
         for reader in range(4):
-            registers = case.rng.sample(range(8), 5)
+            registers = case.rng.sample(range(NREG), 5)
             loads = registers[:waiting]
             target = loads[-1]
             other = registers[4]
@@ -672,20 +778,20 @@ def run_hazards():
     # bubbles only for ops that read a bank, with LOADs queued ahead; a
     # register STORE and a ZERO carry a row field of the conflicting bank
     case.write(CONFLICT, 0)
-    for waiting in (0, 1, 2):
+    for waiting in (0, 1, 2, 3):
         for follower in range(4):
-            registers = case.rng.sample(range(8), 4)
+            registers = case.rng.sample(range(NREG), 5)
             entries = [(Op(LOAD, tag=case.rng.getrandbits(8), ra=registers[index]), {"latency": 120 + index})
                        for index in range(waiting)]
-            entries.append(Op(OPA, tag=case.rng.getrandbits(8), tile=14, ra=registers[2], rb=registers[3]))
+            entries.append(Op(OPA, tag=case.rng.getrandbits(8), tile=14, ra=registers[3], rb=registers[4]))
             if follower == 0:
                 entries.append(Op(ZERO, tag=case.rng.getrandbits(8), tile=1, row=6))
             elif follower == 1:
-                entries.append(Op(STORE, tag=case.rng.getrandbits(8), tile=9, row=2, ra=registers[3], src=1))
-                entries.append(Op(STORE, tag=case.rng.getrandbits(8), tile=9, row=7, ra=registers[2], src=1))
+                entries.append(Op(STORE, tag=case.rng.getrandbits(8), tile=9, row=2, ra=registers[4], src=1))
+                entries.append(Op(STORE, tag=case.rng.getrandbits(8), tile=9, row=7, ra=registers[3], src=1))
             elif follower == 2:
-                entries.append(Op(STORE, tag=case.rng.getrandbits(8), tile=9, row=6, ra=registers[2], src=1))
-                entries.append(Op(STORE, tag=case.rng.getrandbits(8), tile=9, row=3, ra=registers[3], src=1))
+                entries.append(Op(STORE, tag=case.rng.getrandbits(8), tile=9, row=6, ra=registers[3], src=1))
+                entries.append(Op(STORE, tag=case.rng.getrandbits(8), tile=9, row=3, ra=registers[4], src=1))
             else:
                 entries.append(Op(STORE, tag=case.rng.getrandbits(8), tile=1, row=6, src=0))
             entries.append(Op(STORE, tag=case.rng.getrandbits(8), tile=14, row=(7, 3, 2, 6)[follower], src=0))
@@ -693,11 +799,69 @@ def run_hazards():
             case.idle()
     case.read(CONFLICT)
 
+    # A LOAD behind an OPA that reads its register as A starts after the
+    # last row, as B after the first. A MOVE to the register starts two edges
+    # after the LOAD, and an unrelated row STORE does not wait for it.
+    case.write(CONFLICT, 0)
+    for role in range(4):
+        for step in range(NREG if role == 0 else 4):
+            row = (2, 3, 6, 7)[step % 4]
+            target = step if role == 0 else case.rng.randrange(NREG)
+            other, spare = case.rng.sample([number for number in range(NREG) if number != target], 2)
+            operands = (other, target) if role == 1 else (target, other)
+            first = Op(OPA, tag=case.rng.getrandbits(8), tile=9, ra=operands[0], rb=operands[1])
+            load = (Op(LOAD, tag=case.rng.getrandbits(8), ra=target), {"early": True})
+            if role < 2:
+                rest = [Op(MOVE, tag=case.rng.getrandbits(8), tile=22, row=row, ra=target),
+                        Op(STORE, tag=case.rng.getrandbits(8), ra=target, src=1)]
+            elif role == 2:
+                rest = [Op(STORE, tag=case.rng.getrandbits(8), tile=22, row=row, ra=target, src=0)]
+            else:
+                rest = [Op(OPA, tag=case.rng.getrandbits(8), tile=14, ra=spare, rb=target),
+                        Op(STORE, tag=case.rng.getrandbits(8), tile=14, row=row, src=0)]
+            case.burst([first, load, *rest])
+            case.idle()
+    case.read(CONFLICT)
+
+    # Reserved ops and MOVEs to a missing register take no row slot, while
+    # an illegal OPA keeps its eight, so the bubble in front of a reader of
+    # row 6 or 7 tells where the slots fell.
+    case.write(CONFLICT, 0)
+    for middle in range(6):
+        for row in (6, 7):
+            registers = case.rng.sample(range(NREG), 2)
+            writer = Op(OPA, tag=case.rng.getrandbits(8), tile=9, ra=registers[0], rb=registers[1])
+            if middle == 0:
+                between = [Op(case.rng.choice((0, 6, 7)), tag=case.rng.getrandbits(8), tile=22, row=row,
+                              ra=registers[0], src=case.rng.randrange(2))]
+            elif middle == 1:
+                between = [Op(MOVE, tag=case.rng.getrandbits(8), tile=22, row=row, ra=case.rng.randrange(NREG, 16))]
+            elif middle == 2:
+                between = [Op(case.rng.choice((0, 6, 7)), tag=case.rng.getrandbits(8)),
+                           Op(MOVE, tag=case.rng.getrandbits(8), tile=9, row=7 - row, ra=case.rng.randrange(NREG, 16))]
+            elif middle == 3:
+                between = [(Op(LOAD, tag=case.rng.getrandbits(8), ra=case.rng.randrange(NREG, 16)), {"early": True})]
+            elif middle == 4:
+                writer = Op(OPA, tag=case.rng.getrandbits(8), tile=9, ra=case.rng.randrange(NREG, 16), rb=registers[1])
+                between = []
+            else:
+                writer = Op(OPA, tag=case.rng.getrandbits(8), tile=9, ra=registers[0], rb=case.rng.randrange(NREG, 16))
+                between = [Op(STORE, tag=case.rng.getrandbits(8), tile=22, row=row, ra=case.rng.randrange(NREG, 16), src=1)]
+            if case.rng.random() < 0.5:
+                reader = Op(STORE, tag=case.rng.getrandbits(8), tile=22, row=row, src=0)
+                case.burst([writer, *between, reader])
+            else:
+                register = case.rng.randrange(NREG)
+                reader = Op(MOVE, tag=case.rng.getrandbits(8), tile=22, row=row, ra=register)
+                case.burst([writer, *between, reader, Op(STORE, tag=case.rng.getrandbits(8), ra=register, src=1)])
+            case.idle()
+    case.read(CONFLICT)
+
     # a register STORE of r, then a LOAD of r whose beat arrives in each
     # cycle around the STORE's read
     for latency in range(18):
-        register = latency % 8
-        other = (register + 1) % 8
+        register = latency % NREG
+        other = (register + 1) % NREG
         case.opa(22, other, other)
         case.store_register(register)
         case.load(register, latency=latency)
@@ -705,27 +869,127 @@ def run_hazards():
         case.idle()
 
     # LOAD r then MOVE r, STORE r then LOAD r, LOAD r then STORE r
-    for register in range(8):
+    for register in range(NREG):
         case.load(register, latency=case.rng.randrange(0, 30))
-        case.move(1, register, register)
+        case.move(1, register % 8, register)
         case.store_register(register)
         case.load(register, latency=case.rng.randrange(0, 30))
         case.store_register(register)
         case.idle()
 
     # MOVE r then OPA reading r as A and as B
-    for register in range(8):
-        case.move(14, register, register)
-        case.opa(27, register, (register + 1) % 8)
-        case.move(27, 7 - register, (register + 1) % 8)
-        case.opa(27, (register + 2) % 8, (register + 1) % 8)
+    for register in range(NREG):
+        case.move(14, register % 8, register)
+        case.opa(27, register, (register + 1) % NREG)
+        case.move(27, 7 - register % 8, (register + 1) % NREG)
+        case.opa(27, (register + 2) % NREG, (register + 1) % NREG)
         case.check_tile(27)
         case.idle()
+
+    ordering_counterexamples(case, tiles)
+
     case.check_registers()
     case.idle()
     case.check_counters()
     case.end()
     return case
+
+
+def ordering_counterexamples(case, tiles):
+    """Every counterexample that the ordering models found, on defined tiles."""
+
+    # Fresh operands and tile rows, so that a stale or shifted value differs
+    # from the right one.
+    case.load_all(latency=1)
+    for tile in tiles:
+        case.opa(tile, case.rng.randrange(NREG), case.rng.randrange(NREG))
+    case.idle()
+
+    # OPA on a tile, then at once a STORE or MOVE of its row 7 (forwarded),
+    # of row 6 or 2 (bank conflict bubble) or of row 3 (neither)
+    case.write(CONFLICT, 0)
+    for row in (7, 6, 2, 3):
+        case.burst([Op(OPA, tag=case.rng.getrandbits(8), tile=27, ra=1, rb=0),
+                    Op(STORE, tag=case.rng.getrandbits(8), tile=27, row=row, src=0)])
+        case.idle()
+        case.burst([Op(OPA, tag=case.rng.getrandbits(8), tile=27, ra=0, rb=1),
+                    Op(MOVE, tag=case.rng.getrandbits(8), tile=27, row=row, ra=2),
+                    Op(STORE, tag=case.rng.getrandbits(8), ra=2, src=1)])
+        case.idle()
+    case.read(CONFLICT)
+
+    # back-to-back OPAs that differ only in B, into one tile and into two
+    for step in range(4):
+        case.opa(27, 1, (0, 2, 3, 4)[step])
+    for step in range(4):
+        case.opa((27, 22)[step % 2], 1, (4, 3, 2, 0)[step])
+    case.check_tile(27)
+    case.check_tile(22)
+    case.idle()
+
+    # LOAD r1 then LOAD r0 back to back, the second beat zero to three cycles
+    # behind the first, or both beats buffered early
+    for first_latency in range(4):
+        for behind in range(4):
+            case.load(1, latency=first_latency)
+            case.load(0, latency=first_latency + behind)
+            case.opa(27, 1, 0)
+            case.store_register(1)
+            case.store_register(0)
+            case.check_tile(27, rows=(0, 7))
+            case.idle()
+    case.load(1, early=True, latency=0)
+    case.load(0, early=True, latency=0)
+    case.opa(27, 0, 1)
+    case.check_registers((0, 1))
+    case.check_tile(27, rows=(0, 7))
+    case.idle()
+
+    # LOAD r1, MOVE r1 in the next cycle as the beat arrives, then an OPA
+    # reading r1, also behind an older OPA that still reads r1 as A
+    for older in (False, True):
+        for latency in range(4):
+            for operands in ((1, 0), (0, 1)):
+                if older:
+                    case.opa(22, 1, 0)
+                case.load(1, latency=latency)
+                case.move(14, case.rng.randrange(8), 1)
+                case.opa(27, *operands)
+                case.store_register(1)
+                case.check_tile(27)
+                case.idle()
+
+    # MOVE r1, a second MOVE r1 up to seven cycles later, then an OPA reading r1
+    for gap in range(7):
+        for operands in ((1, 0), (0, 1)):
+            rows = [case.rng.randrange(8) for _ in range(2)]
+            assert case.engine.tile_row(14, rows[0]) != case.engine.tile_row(9, rows[1])
+            case.move(14, rows[0], 1)
+            case.move(9, rows[1], 1, gap=gap)
+            case.opa(27, *operands)
+            case.store_register(1)
+            case.check_tile(27)
+            case.idle()
+
+    # OPA with A and B both r1, then LOAD r1 with its beat ready
+    for ahead in range(2):
+        for options in ({"early": True, "latency": 0}, {"latency": 0}, {"latency": 1}):
+            if ahead:
+                case.opa(22, 2, 3)
+            case.opa(27, 1, 1)
+            case.load(1, **options)
+            case.store_register(1)
+            case.check_tile(27)
+            case.idle()
+
+    # register STORE r1, then LOAD r1 with its beat buffered
+    for ahead in range(2):
+        if ahead:
+            case.opa(22, 2, 3)
+        case.store_register(1)
+        case.load(1, early=True, latency=0)
+        case.store_register(1)
+        case.idle()
 
 
 def run_stalls():
@@ -752,6 +1016,17 @@ def run_stalls():
     case.check_tile(19)
     case.idle()
     case.drain_check(10)
+
+    # A MOVE among the row STOREs takes one slot. The STOREs behind it wait
+    # for nothing, although their unused ra names the register it writes.
+    for register in (3, NREG - 1):
+        case.drain_mark()
+        for row in range(8):
+            if row == 4:
+                case.move(11, register % 8, register)
+            case.op(Op(STORE, tile=19, row=row, ra=register, src=0))
+        case.idle()
+        case.drain_check(10)
 
     # STORE held 100 cycles: completion only after its beat
     case.stall_mark(0)
@@ -810,6 +1085,34 @@ def run_stalls():
     case.stall_check(minimum=100)
     case.check_tile(4)
     case.idle()
+
+    # A LOAD whose beat is the head starts in the next cycle, also from the
+    # last queue slot behind row ops that wait for an OPA, and frees its
+    # place one edge later. The beat waiting behind a full buffer is then
+    # taken at the third edge after the LOAD's acceptance.
+    for waiting in range(4):
+        registers = case.rng.sample(range(NREG), 5)
+        case.opa(case.rng.choice(tiles), registers[3], registers[4])
+        for _ in range(waiting):
+            case.op(Op(STORE, tile=case.rng.choice(tiles), row=case.rng.randrange(8), ra=registers[3], src=0))
+        case.fill_mark()
+        for register in registers[:3]:
+            case.load(register, early=True, latency=0)
+        case.fills_within(1, 3)
+        case.idle()
+
+    # Ops with no queue entry pass a LOAD that waits for its beat, so four
+    # of them do not fill the queue, and seven fill the tracker.
+    for count in (4, 7):
+        case.load(case.rng.randrange(NREG), latency=150)
+        for step in range(count):
+            if step % 2:
+                case.reserved(case.rng.choice((0, 6, 7)))
+            else:
+                case.move(case.rng.choice(tiles), case.rng.randrange(8), case.rng.randrange(NREG, 16))
+        case.opa(case.rng.choice(tiles), case.rng.randrange(NREG), case.rng.randrange(NREG))
+        case.store_register(case.rng.randrange(NREG))
+        case.idle()
 
     # beats offered while no LOAD can be accepted: two are taken, no more
     for count in (1, 2, 3, 5):
@@ -917,36 +1220,43 @@ def run_regs():
     case.stall_mark(0xFFFFFFFA)
     case.store_ready(READY_HOLD, percent=100, hold=200)
     case.store_row(0, 1)
-    for register in range(8):
+    for register in range(4, NREG):
         case.load(register, latency=1)
     case.opa(0, 1, 2)
     case.idle()
     case.stall_check(minimum=50)
 
-    # register reads and writes in mid-traffic
+    # register reads and writes in mid-traffic, by a requester that holds
+    # reg_req up to 12 cfg_clk cycles after the acknowledge
     case.store_ready(READY_RANDOM, percent=70)
     case.zero_all(range(8))
     for _ in range(60):
         case.random_op(list(range(8)))
+    case.request_hold(2)
     case.read(CTRL)
     case.read(STATUS, mask=0xFFFFFFFE)
+    case.request_hold(5)
     case.write(0x024, 0xFFFFFFFF)
     case.read(0x024)
+    case.request_hold(12)
+    case.read(OPCOUNT)
     case.write(CONFLICT, 0x00C0FFEE)
     for _ in range(60):
         case.random_op(list(range(8)))
     case.read(STATUS, mask=0xFFFFFFFE)
+    case.read(STALL)
     case.idle()
     case.read(OPCOUNT)
     case.read(ILLEGAL)
+    case.request_hold(0)
 
     # ENABLE cleared while ops are outstanding, then set again
     case.store_ready(READY_ALWAYS)
     for cleared_after in (0, 3, 10, 40):
         case.write(OPCOUNT, 0)
         for step in range(24):
-            case.opa(case.rng.randrange(8), case.rng.randrange(8), case.rng.randrange(8))
-            case.load(case.rng.randrange(8), latency=case.rng.randrange(4))
+            case.opa(case.rng.randrange(8), case.rng.randrange(NREG), case.rng.randrange(NREG))
+            case.load(case.rng.randrange(NREG), latency=case.rng.randrange(4))
         case.delay(cleared_after)
         case.write(CTRL, 0)
         case.delay(150)
@@ -990,11 +1300,11 @@ def run_reset_compute():
 
         # traffic on part of the state, then the reset in the middle of it
         busy_tiles = case.rng.sample(tiles, 2)
-        busy_registers = case.rng.sample(range(8), 3)
+        busy_registers = case.rng.sample(range(NREG), 3)
         for _ in range(30):
             roll = case.rng.random()
             if roll < 0.4:
-                case.opa(case.rng.choice(busy_tiles), case.rng.choice(busy_registers), case.rng.randrange(8), gap=case.gap())
+                case.opa(case.rng.choice(busy_tiles), case.rng.choice(busy_registers), case.rng.randrange(NREG), gap=case.gap())
             elif roll < 0.65:
                 case.load(case.rng.choice(busy_registers), latency=case.latency(0.2), gap=case.gap())
             elif roll < 0.8:
@@ -1002,7 +1312,7 @@ def run_reset_compute():
             elif roll < 0.9:
                 case.move(case.rng.choice(busy_tiles), case.rng.randrange(8), case.rng.choice(busy_registers), gap=case.gap())
             else:
-                case.store_register(case.rng.randrange(8), gap=case.gap())
+                case.store_register(case.rng.randrange(NREG), gap=case.gap())
         if round_number % 2:
             case.write(CTRL, 1)
         case.reset(compute=True, delay=delay)
@@ -1030,9 +1340,28 @@ def run_reset_compute():
             case.load(register, latency=1)
         for tile in busy_tiles:
             case.zero(tile)
-            case.opa(tile, case.rng.randrange(8), case.rng.randrange(8))
+            case.opa(tile, case.rng.randrange(NREG), case.rng.randrange(NREG))
         case.idle()
         case.check_counters()
+
+    # a reset in each cycle of a stream of fill and store beats, so that
+    # beats, ops and completions meet the first edges of the reset
+    streamed = case.rng.sample(range(NREG), 4)
+    for delay in range(16):
+        case.store_ready(READY_RANDOM, percent=(50, 85)[delay % 2])
+        for step in range(6):
+            case.load(case.rng.choice(streamed), latency=case.rng.randrange(0, 3))
+            case.store_register(case.rng.randrange(NREG))
+            case.store_row(case.rng.choice(tiles), case.rng.randrange(8))
+        case.reset(compute=True, delay=delay)
+        case.store_ready(READY_ALWAYS)
+        case.store_register(streamed[delay % 4])
+        case.idle()
+        case.read(OPCOUNT)
+    case.load_all(streamed, latency=1)
+    case.check_registers()
+    case.idle()
+    case.check_counters()
 
     # ENABLE returns to 1 in a compute reset
     case.write(CTRL, 0)
@@ -1129,11 +1458,11 @@ def run_reset_both():
     for round_number, stagger in enumerate((0, 5, -5, 20, -20, 36, -36, 1)):
         case.store_ready(READY_RANDOM, percent=60)
         busy_tiles = case.rng.sample(tiles, 2)
-        busy_registers = case.rng.sample(range(8), 4)
+        busy_registers = case.rng.sample(range(NREG), 4)
         for _ in range(30):
             roll = case.rng.random()
             if roll < 0.45:
-                case.opa(case.rng.choice(busy_tiles), case.rng.choice(busy_registers), case.rng.randrange(8), gap=case.gap())
+                case.opa(case.rng.choice(busy_tiles), case.rng.choice(busy_registers), case.rng.randrange(NREG), gap=case.gap())
             elif roll < 0.7:
                 case.load(case.rng.choice(busy_registers), latency=case.latency(0.2), gap=case.gap())
             elif roll < 0.9:
@@ -1146,7 +1475,7 @@ def run_reset_both():
 
         # an op and a register access in the first cycle after the resets
         case.store_ready(READY_ALWAYS)
-        case.store_register(round_number % 8)
+        case.store_register(round_number % NREG)
         case.read(CTRL)
         case.idle()
         case.check_counters()
@@ -1199,6 +1528,7 @@ def run_reset_sweep():
         case.read_either(ILLEGAL, ~value & WORD_MASK, value, only_if_not_acknowledged=True)
         case.write(ILLEGAL, other)
         case.reg_reset(False, True, offset, False, ILLEGAL, before_value=other)
+        case.write(CONFLICT, value)
         case.read(ILLEGAL)
 
         # both together
@@ -1212,9 +1542,9 @@ def run_reset_sweep():
 
         # the op port works after each round
         if offset % 8 == 0:
-            case.load(offset % 8, latency=1)
+            case.load(offset % NREG, latency=1)
             case.zero(1)
-            case.opa(1, offset % 8, 3)
+            case.opa(1, offset % NREG, 3)
             case.store_row(1, offset % 8)
             case.idle()
             case.read(OPCOUNT)

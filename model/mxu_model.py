@@ -10,7 +10,7 @@ bit j of a tile row mask covers accumulator j.
 
 from dataclasses import dataclass
 
-NREG_DEFAULT = 8
+NREG = 12
 TILES = 32
 ROWS = 8
 WORDS = 8
@@ -122,7 +122,7 @@ class Result:
 
 
 class Engine:
-    def __init__(self, nreg=NREG_DEFAULT):
+    def __init__(self, nreg=NREG):
         self.nreg = nreg
         self.reg_words = [[0] * WORDS for _ in range(nreg)]
         self.reg_known = [0] * nreg
@@ -198,6 +198,30 @@ class Engine:
                 if not (a_known >> i & 1 and b_known >> j & 1):
                     known &= ~(1 << j)
             self.tile_known[op.tile][i] = known & ALL_KNOWN
+
+    def row_slots(self, op):
+        """Row slots that the op takes on the row path."""
+        if op.opcode in (OPA, ZERO):
+            return ROWS
+        if op.opcode == STORE or (op.opcode == MOVE and op.ra < self.nreg):
+            return 1
+        return 0
+
+    def operands(self, op):
+        """Legal registers that the op reads, and those that it writes."""
+        def legal(*numbers):
+            return [number for number in numbers if number < self.nreg]
+        if op.opcode == OPA:
+            return legal(op.ra, op.rb), []
+        if op.opcode == STORE and op.src:
+            return legal(op.ra), []
+        if op.opcode in (LOAD, MOVE):
+            return [], legal(op.ra)
+        return [], []
+
+    def queued(self, op):
+        """Whether the op takes an op queue entry."""
+        return not (op.opcode in RESERVED or (op.opcode == MOVE and op.ra >= self.nreg))
 
     # -------------------------------------------------------------------------
     # Destinations, for ops that a reset may discard
@@ -287,11 +311,14 @@ def _self_test():
 
     # Illegal ops
     before = engine.tile_row(5, 0)
-    result = engine.execute(Op(OPA, tile=5, ra=9, rb=1))
+    result = engine.execute(Op(OPA, tile=5, ra=NREG, rb=1))
     assert result.illegal and engine.tile_row(5, 0) == before
-    result = engine.execute(Op(STORE, ra=12, src=1))
+    result = engine.execute(Op(STORE, ra=15, src=1))
     assert result.illegal and result.beat == 0 and result.beat_known == ALL_KNOWN
+    result = engine.execute(Op(MOVE, tile=5, ra=NREG - 1))
+    assert not result.illegal and engine.register(NREG - 1) == engine.tile_row(5, 0)
     assert engine.counters[ILLEGAL] == 2
+    assert engine.read(STATUS)[0] == NREG << 8
     print("mxu_model self-test passed")
 
 

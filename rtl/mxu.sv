@@ -3,7 +3,7 @@
 // =============================================================================
 
 module mxu #(
-  parameter int NREG = 8
+  parameter int NREG = 12
 ) (
   input  logic         clk,
   input  logic         rst_n,

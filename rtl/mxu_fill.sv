@@ -19,6 +19,7 @@ module mxu_fill (
   // ===========================================================================
 
   logic spare_valid;
+  logic ready_register;
   logic push;
   logic pop_head;
   logic head_load;
@@ -34,16 +35,20 @@ module mxu_fill (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      head_valid    <= 1'b0;
-      spare_valid   <= 1'b0;
-      l2_fill_ready <= 1'b0;
+      head_valid     <= 1'b0;
+      spare_valid    <= 1'b0;
+      ready_register <= 1'b1;
     end
     else begin
-      head_valid    <= push || spare_valid || (head_valid && !pop_head);
-      spare_valid   <= spare_load || (spare_valid && !pop_head);
-      l2_fill_ready <= !spare_load && !(spare_valid && !pop_head);
+      head_valid     <= push || spare_valid || (head_valid && !pop_head);
+      spare_valid    <= spare_load || (spare_valid && !pop_head);
+      ready_register <= !spare_load && !(spare_valid && !pop_head);
     end
   end
+
+  // The port closes in the first cycle of a reset too, before the flops
+  // are cleared, so that no beat is taken and then lost.
+  assign l2_fill_ready = ready_register && !rst;
 
   // ===========================================================================
   // Entries

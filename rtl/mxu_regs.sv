@@ -58,14 +58,16 @@ module mxu_regs #(
   );
 
   // A new request waits until the previous acknowledge has fallen
-  assign cfg_start  = !request_level && !reg_ack && reg_req && !ack_sync;
+  logic ack_register;
+
+  assign cfg_start  = !request_level && !ack_register && reg_req && !ack_sync;
   assign cfg_answer = request_level && ack_sync;
-  assign cfg_finish = reg_ack && !reg_req && !ack_sync;
+  assign cfg_finish = ack_register && !reg_req && !ack_sync;
 
   always_ff @(posedge cfg_clk) begin
     if (cfg_rst) begin
       request_level <= 1'b0;
-      reg_ack       <= 1'b0;
+      ack_register  <= 1'b0;
     end
     else begin
       if (cfg_start)
@@ -73,11 +75,16 @@ module mxu_regs #(
       else if (cfg_answer)
         request_level <= 1'b0;
       if (cfg_answer)
-        reg_ack <= 1'b1;
+        ack_register <= 1'b1;
       else if (cfg_finish)
-        reg_ack <= 1'b0;
+        ack_register <= 1'b0;
     end
   end
+
+  // The acknowledge is withheld in the first cycle of a reset too, before
+  // the flop is cleared. A read answered at that edge may still load
+  // reg_rdata, as the interface specification allows.
+  assign reg_ack = ack_register && !cfg_rst;
 
   // Held request and answer, without reset so that a reset never tears them
   logic held_clk;

@@ -668,14 +668,16 @@ module mxu_sched #(
   // Completion port
   logic cpl_illegal;
 
+  logic cpl_valid_register;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      cpl_valid   <= 1'b0;
-      cpl_tag     <= 8'd0;
-      cpl_illegal <= 1'b0;
+      cpl_valid_register <= 1'b0;
+      cpl_tag            <= 8'd0;
+      cpl_illegal        <= 1'b0;
     end
     else begin
-      cpl_valid <= retire;
+      cpl_valid_register <= retire;
       if (retire) begin
         cpl_tag     <= tracker_tag[tracker_head_index];
         cpl_illegal <= tracker_illegal[tracker_head_index];
@@ -695,12 +697,22 @@ module mxu_sched #(
   assign queue_full_next    = queue_valid_next[DEPTH-1];
   assign tracker_full_next  = tracker_count_next == 4'(TRACKER);
 
+  logic ready_register;
+
+  // The ready flop resets to 1 so that the port opens at the first edge after
+  // the reset ends.
   always_ff @(posedge clk) begin
     if (rst)
-      op_ready <= 1'b0;
+      ready_register <= 1'b1;
     else
-      op_ready <= enable && !queue_full_next && !tracker_full_next;
+      ready_register <= enable && !queue_full_next && !tracker_full_next;
   end
+
+  // Both port flops are masked by the synchronized reset, because they are
+  // cleared only one edge after it rises, and a transfer at that edge would
+  // be lost with the rest of the domain.
+  assign op_ready  = ready_register && !rst;
+  assign cpl_valid = cpl_valid_register && !rst;
 
   // ===========================================================================
   // Status and events

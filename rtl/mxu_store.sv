@@ -24,7 +24,12 @@ module mxu_store (
 
   logic [2:0] head_tracker;
 
-  assign sent     = l2_store_valid && l2_store_ready;
+  logic valid_register;
+
+  // The port closes in the first cycle of a reset too, before the flops
+  // are cleared, so that no beat is given while the queue is dropped.
+  assign l2_store_valid = valid_register && !rst;
+  assign sent           = l2_store_valid && l2_store_ready;
   assign sent_trk = head_tracker;
 
   // ===========================================================================
@@ -45,7 +50,7 @@ module mxu_store (
   logic [2:0] read_pointer_next;
   logic [2:0] write_pointer_next;
 
-  assign head_free  = !l2_store_valid || l2_store_ready;
+  assign head_free  = !valid_register || l2_store_ready;
   assign ring_empty = ring_count == 3'd0;
   assign head_load  = head_free && (!ring_empty || push);
   assign ring_pop   = head_free && !ring_empty;
@@ -56,13 +61,13 @@ module mxu_store (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      l2_store_valid <= 1'b0;
+      valid_register <= 1'b0;
       read_pointer   <= 3'd0;
       write_pointer  <= 3'd0;
       ring_count     <= 3'd0;
     end
     else begin
-      l2_store_valid <= head_load || !head_free;
+      valid_register <= head_load || !head_free;
       if (ring_pop)
         read_pointer <= read_pointer_next;
       if (ring_push)

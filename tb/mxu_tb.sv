@@ -32,6 +32,9 @@ module mxu_tb;
   localparam int CMD_REPEAT       = 8'h12;
   localparam int CMD_RATE_MARK    = 8'h13;
   localparam int CMD_RATE_CHECK   = 8'h14;
+  localparam int CMD_FILL_MARK    = 8'h15;
+  localparam int CMD_FILLS_WITHIN = 8'h16;
+  localparam int CMD_REQUEST_HOLD = 8'h17;
 
   localparam int MAX_COMMANDS = 8192;
   localparam int MAX_FILLS    = 2048;
@@ -45,6 +48,7 @@ module mxu_tb;
   localparam logic [11:0] ADDR_STALL = 12'h014;
 
   localparam int TRACKER    = 8;
+  localparam int QUEUE      = 4;
   localparam int FILL_SLOTS = 2;
 
   // ===========================================================================
@@ -126,6 +130,7 @@ module mxu_tb;
     bit         is_store;
     bit         is_load;
     bit         is_opa;
+    bit         queued;
     longint     store_seq;
   } accepted_t;
 
@@ -160,14 +165,17 @@ module mxu_tb;
   longint loads_completed;
   longint fills_done;
   longint loads_accepted_before;
-  longint fill_free_history;
+  bit     fill_room_before;
 
   // op port and reset state
   int     outstanding_before;
-  int     outstanding_before2;
+  int     queued_before;
   int     compute_low_edges;
   int     cfg_low_edges;
   longint compute_quiet_cycles;
+  longint cfg_quiet_edges;
+  bit     compute_in_reset;
+  bit     cfg_in_reset;
   bit     compute_live;
   bit     cfg_live;
   int     enable_state;
@@ -188,9 +196,7 @@ module mxu_tb;
   bit     presenting;
   int     gap_left;
   bit     op_taken;
-  bit     op_flush;
   bit     fill_taken;
-  bit     fill_flush;
 
   // store ready pattern
   int ready_mode;
@@ -208,6 +214,10 @@ module mxu_tb;
   longint measure_opas;
   longint drain_mark;
   longint rate_mark;
+  longint fills_total;
+  bit     fill_mark_armed;
+  longint fill_mark_edge;
+  longint fill_mark_count;
 
   // register port requester
   bit           reg_busy;
@@ -219,12 +229,18 @@ module mxu_tb;
   logic [31:0]  rdata_before;
   bit           enable_write;
   longint       transfer_cycles;
+  int           request_hold;
 
   // ===========================================================================
   // Failure and finish
   // ===========================================================================
 
+  bit failed = 1'b0;
+
   task automatic fail(input string message);
+    if (failed)
+      return;
+    failed = 1'b1;
     $display("ERROR at %0.3f ns, cycle %0d: %s", $realtime, cycle, message);
     $display("BENCH FAIL");
     $finish;
@@ -290,12 +306,15 @@ module mxu_tb;
     loads_completed = 0;
     fills_done = 0;
     loads_accepted_before = 0;
-    fill_free_history = 0;
+    fill_room_before = 1'b0;
     outstanding_before = 0;
-    outstanding_before2 = 0;
+    queued_before = 0;
     compute_low_edges = 0;
     cfg_low_edges = 0;
     compute_quiet_cycles = 0;
+    cfg_quiet_edges = 0;
+    compute_in_reset = 1'b1;
+    cfg_in_reset = 1'b1;
     compute_live = 1'b0;
     cfg_live = 1'b0;
     enable_state = ENABLE_UNKNOWN;
@@ -310,9 +329,7 @@ module mxu_tb;
     presenting = 1'b0;
     gap_left = 0;
     op_taken = 1'b0;
-    op_flush = 1'b0;
     fill_taken = 1'b0;
-    fill_flush = 1'b0;
     ready_mode = 0;
     ready_percent = 100;
     ready_hold = 0;
@@ -326,6 +343,10 @@ module mxu_tb;
     measure_opas = 0;
     drain_mark = 0;
     rate_mark = 0;
+    fills_total = 0;
+    fill_mark_armed = 1'b0;
+    fill_mark_edge = -1;
+    fill_mark_count = 0;
     reg_busy = 1'b0;
     reg_done = 1'b0;
     reg_is_read = 1'b0;
@@ -335,6 +356,7 @@ module mxu_tb;
     rdata_before = '0;
     enable_write = 1'b0;
     transfer_cycles = 0;
+    request_hold = 0;
   end
 
   // ===========================================================================
@@ -353,7 +375,8 @@ module mxu_tb;
     logic [255:0] expected;
     logic [255:0] mask;
     int           outstanding;
-    longint       fill_free;
+    int           queued;
+    string        where;
 
     cycle++;
     op_take = op_valid && op_ready;
@@ -365,7 +388,8 @@ module mxu_tb;
     if (cycle > watchdog_cycles)
       fail($sformatf("watchdog: run passed %0d cycles", watchdog_cycles));
 
-    // reset tracking
+    // The domain is in reset from the third edge that samples rst_n low
+    // to the second edge that samples it high.
     if (!rst_n) begin
       compute_low_edges++;
       compute_quiet_cycles = 0;
@@ -375,6 +399,7 @@ module mxu_tb;
       compute_low_edges = 0;
       compute_quiet_cycles++;
     end
+    compute_in_reset = rst_n ? compute_quiet_cycles <= 2 : compute_low_edges >= 3;
 
     if (!compute_live) begin
       op_taken = 1'b0;
@@ -382,19 +407,26 @@ module mxu_tb;
     end else begin
 
       // no port takes a transfer while in reset
-      if (compute_low_edges >= 4) begin
+      if (compute_in_reset) begin
+        if (rst_n)
+          where = $sformatf("at clk edge %0d that samples rst_n high", compute_quiet_cycles);
+        else
+          where = $sformatf("at clk edge %0d that samples rst_n low", compute_low_edges);
         if (op_ready)
-          fail("op_ready high during compute reset");
+          fail({"op_ready high in compute reset, ", where});
         if (l2_fill_ready)
-          fail("l2_fill_ready high during compute reset");
+          fail({"l2_fill_ready high in compute reset, ", where});
         if (l2_store_valid)
-          fail("l2_store_valid high during compute reset");
+          fail({"l2_store_valid high in compute reset, ", where});
         if (cpl_valid)
-          fail("cpl_valid high during compute reset");
+          fail({"cpl_valid high in compute reset, ", where});
       end
 
+      if (fill_take)
+        fills_total++;
+
       // store beats in STORE order
-      if (store_held && rst_n && compute_low_edges == 0) begin
+      if (store_held && !compute_in_reset) begin
         if (!l2_store_valid)
           fail("l2_store_valid dropped before its transfer");
         else if (l2_store_data !== store_held_data)
@@ -439,6 +471,7 @@ module mxu_tb;
         record.is_store = (op_data[2:0] == 3'd4);
         record.is_load = (op_data[2:0] == 3'd3);
         record.is_opa = (op_data[2:0] == 3'd1);
+        record.queued = !command_mem[current.command][94];
         record.store_seq = stores_accepted;
         if (!presenting)
           fail("op accepted while the testbench offered none");
@@ -446,8 +479,14 @@ module mxu_tb;
           expected_beat_q.push_back(current.store);
           stores_accepted++;
         end
-        if (record.is_load)
+        if (record.is_load) begin
           loads_accepted++;
+          if (fill_mark_armed) begin
+            fill_mark_armed = 1'b0;
+            fill_mark_edge = cycle;
+            fill_mark_count = fills_total;
+          end
+        end
         accepted_q.push_back(record);
         if (measuring) begin
           if (measure_first < 0)
@@ -459,30 +498,36 @@ module mxu_tb;
       outstanding = accepted_q.size();
       if (outstanding > TRACKER)
         fail($sformatf("%0d ops accepted and not completed", outstanding));
+      queued = 0;
+      foreach (accepted_q[slot])
+        queued += int'(accepted_q[slot].queued);
 
-      // op_ready has no stall beyond the queue, the tracker, ENABLE and reset
-      if (enable_state == ENABLE_ON && compute_quiet_cycles > 8 && !op_ready &&
-          outstanding_before <= 2 && outstanding_before2 <= 2)
-        fail($sformatf("op_ready low with %0d ops outstanding and ENABLE set", outstanding_before));
-      if (op_valid && !op_ready && rst_n) begin
-        if (enable_state == ENABLE_ON && compute_quiet_cycles > 8)
+      // Outstanding ops bound the queue and the tracker from above, so
+      // op_ready must be high while both bounds leave room.
+      if (enable_state == ENABLE_ON && !compute_in_reset && !op_ready &&
+          queued_before < QUEUE && outstanding_before < TRACKER)
+        fail($sformatf("op_ready low with %0d ops outstanding, %0d of them queued, and ENABLE set%s",
+                       outstanding_before, queued_before,
+                       compute_quiet_cycles <= 8 ? $sformatf(", at clk edge %0d that samples rst_n high", compute_quiet_cycles) : ""));
+      if (op_valid && !op_ready && !compute_in_reset) begin
+        if (enable_state == ENABLE_ON)
           stall_sure++;
         else if (enable_state != ENABLE_OFF)
           stall_maybe++;
       end
-      outstanding_before2 = outstanding_before;
       outstanding_before = outstanding;
+      queued_before = queued;
 
       // fill buffer holds two beats, and takes one whenever a place is free
       if (fill_take)
         fills_done++;
       if (fills_done - loads_accepted_before > FILL_SLOTS)
         fail($sformatf("l2_fill port took %0d beats ahead of the LOADs", fills_done - loads_accepted_before));
-      if (compute_quiet_cycles > 8 && !l2_fill_ready && fill_free_history >= 2)
-        fail("l2_fill_ready low with a free place in the fill buffer");
+      if (!compute_in_reset && !l2_fill_ready && fill_room_before)
+        fail($sformatf("l2_fill_ready low with a free place in the fill buffer%s",
+                       compute_quiet_cycles <= 8 ? $sformatf(", at clk edge %0d that samples rst_n high", compute_quiet_cycles) : ""));
       loads_accepted_before = loads_accepted;
-      fill_free = fills_done - loads_completed;
-      fill_free_history = (fill_free <= FILL_SLOTS - 1) ? fill_free_history + 1 : 0;
+      fill_room_before = fills_done - loads_completed < FILL_SLOTS;
 
       if (enable_pending && cycle >= enable_on_cycle) begin
         enable_state = ENABLE_ON;
@@ -500,9 +545,9 @@ module mxu_tb;
     loads_completed = 0;
     fills_done = 0;
     loads_accepted_before = 0;
-    fill_free_history = 0;
+    fill_room_before = 1'b1;
     outstanding_before = 0;
-    outstanding_before2 = 0;
+    queued_before = 0;
     store_held = 1'b0;
     stall_mark_sure = stall_sure;
     stall_mark_maybe = stall_maybe;
@@ -519,40 +564,33 @@ module mxu_tb;
   always @(negedge clk) begin
     logic [127:0] word;
 
-    if (op_flush) begin
-      op_valid = 1'b0;
+    if (presenting && op_taken) begin
       presenting = 1'b0;
-      loaded = 1'b0;
-      drive_q.delete();
-    end else begin
-      if (presenting && op_taken) begin
-        presenting = 1'b0;
-        op_valid = 1'b0;
+      op_valid = 1'b0;
+    end
+    if (!presenting && !loaded && drive_q.size() > 0) begin
+      current = drive_q.pop_front();
+      word = command_mem[current.command];
+      gap_left = int'(word[79:64]);
+      if (current.fill >= 0 && !current.fill_pushed) begin
+        fill_q.push_back('{fill: current.fill, due: cycle + longint'(word[93:80])});
+        current.fill_pushed = 1'b1;
       end
-      if (!presenting && !loaded && drive_q.size() > 0) begin
-        current = drive_q.pop_front();
+      loaded = 1'b1;
+    end
+    if (!presenting && loaded) begin
+      if (gap_left == 0) begin
         word = command_mem[current.command];
-        gap_left = int'(word[79:64]);
-        if (current.fill >= 0 && !current.fill_pushed) begin
-          fill_q.push_back('{fill: current.fill, due: cycle + longint'(word[94:80])});
-          current.fill_pushed = 1'b1;
-        end
-        loaded = 1'b1;
-      end
-      if (!presenting && loaded) begin
-        if (gap_left == 0) begin
-          word = command_mem[current.command];
-          op_data = {word[15:8], word[63:32]};
-          op_valid = 1'b1;
-          presenting = 1'b1;
-          loaded = 1'b0;
-        end else
-          gap_left--;
-      end
-      if (!presenting) begin
-        op_valid = 1'b0;
-        op_data = {$urandom, $urandom};
-      end
+        op_data = {word[15:8], word[63:32]};
+        op_valid = 1'b1;
+        presenting = 1'b1;
+        loaded = 1'b0;
+      end else
+        gap_left--;
+    end
+    if (!presenting) begin
+      op_valid = 1'b0;
+      op_data = {$urandom, $urandom};
     end
   end
 
@@ -561,18 +599,13 @@ module mxu_tb;
   // ===========================================================================
 
   always @(negedge clk) begin
-    if (fill_flush) begin
+    if (l2_fill_valid && fill_taken) begin
+      void'(fill_q.pop_front());
       l2_fill_valid = 1'b0;
-      fill_q.delete();
-    end else begin
-      if (l2_fill_valid && fill_taken) begin
-        void'(fill_q.pop_front());
-        l2_fill_valid = 1'b0;
-      end
-      if (!l2_fill_valid && fill_q.size() > 0 && cycle >= fill_q[0].due) begin
-        l2_fill_valid = 1'b1;
-        l2_fill_data = fill_mem[fill_q[0].fill];
-      end
+    end
+    if (!l2_fill_valid && fill_q.size() > 0 && cycle >= fill_q[0].due) begin
+      l2_fill_valid = 1'b1;
+      l2_fill_data = fill_mem[fill_q[0].fill];
     end
     if (!l2_fill_valid)
       l2_fill_data = {8{$urandom}};
@@ -601,38 +634,72 @@ module mxu_tb;
   // ===========================================================================
 
   logic        ack_seen;
+  logic        ack_previous;
   logic        request_seen;
-  logic [31:0] rdata_seen;
+  bit          rdata_known;
+  logic [31:0] rdata_last;
+  bit          read_open;
 
   initial begin
     ack_seen = 1'b0;
+    ack_previous = 1'b0;
     request_seen = 1'b0;
-    rdata_seen = '0;
+    rdata_known = 1'b0;
+    rdata_last = '0;
+    read_open = 1'b0;
   end
 
   always @(posedge cfg_clk) begin
+    string where;
+
     if (!cfg_rst_n) begin
       cfg_low_edges++;
+      cfg_quiet_edges = 0;
     end else begin
       if (cfg_low_edges > 0)
         cfg_live = 1'b1;
       cfg_low_edges = 0;
+      cfg_quiet_edges++;
     end
+    cfg_in_reset = cfg_rst_n ? cfg_quiet_edges <= 2 : cfg_low_edges >= 3;
+
     if (cfg_live) begin
-      if (cfg_low_edges >= 4 && reg_ack)
-        fail("reg_ack high during configuration reset");
-      if (cfg_rst_n && cfg_low_edges == 0) begin
+      if (cfg_in_reset && reg_ack) begin
+        if (cfg_rst_n)
+          where = $sformatf("at cfg_clk edge %0d that samples cfg_rst_n high", cfg_quiet_edges);
+        else
+          where = $sformatf("at cfg_clk edge %0d that samples cfg_rst_n low", cfg_low_edges);
+        fail({"reg_ack high in configuration reset, ", where});
+      end
+      if (!cfg_in_reset && cfg_low_edges == 0) begin
         if (reg_ack && !ack_seen && !reg_req)
           fail("reg_ack rose with no request");
         if (!reg_ack && ack_seen && request_seen)
           fail("reg_ack fell while reg_req was still high");
-        if (reg_ack && ack_seen && reg_is_read && reg_rdata !== rdata_seen)
-          fail($sformatf("reg_rdata changed from %h to %h while reg_ack was high", rdata_seen, reg_rdata));
       end
+
+      // reg_rdata changes only where a read is acknowledged, also across
+      // writes and both resets. A read answered at the second edge that
+      // samples cfg_rst_n low may load it with its acknowledge withheld, so
+      // the new value is accepted where the third edge samples it.
+      if (reg_ack && !ack_previous && reg_is_read) begin
+        rdata_last = reg_rdata;
+        rdata_known = 1'b1;
+      end else if (cfg_low_edges == 3 && read_open && !reg_ack) begin
+        rdata_last = reg_rdata;
+        rdata_known = 1'b1;
+      end else if (rdata_known && reg_rdata !== rdata_last)
+        fail($sformatf("reg_rdata changed from %h to %h with no read acknowledged", rdata_last, reg_rdata));
     end
-    ack_seen = reg_ack && cfg_rst_n;
+
+    // read requested and not yet acknowledged
+    if (reg_ack || cfg_low_edges > 3)
+      read_open = 1'b0;
+    else if (reg_req && cfg_low_edges == 0)
+      read_open = !reg_we;
+    ack_seen = reg_ack && !cfg_in_reset;
+    ack_previous = reg_ack;
     request_seen = reg_req;
-    rdata_seen = reg_rdata;
   end
 
   // ===========================================================================
@@ -695,7 +762,11 @@ module mxu_tb;
     end
     enable_write = 1'b0;
 
+    // A slow requester keeps reg_req high for a while after the acknowledge,
+    // and the engine must hold reg_ack and perform nothing more.
     @(negedge cfg_clk);
+    for (int held = 0; held < request_hold && cfg_resets == resets_at_start; held++)
+      @(negedge cfg_clk);
     if (cfg_resets == resets_at_start) begin
       reg_req = 1'b0;
       reg_addr = $urandom;
@@ -711,7 +782,8 @@ module mxu_tb;
       if (wait_cycles > 400)
         fail($sformatf("reg_ack stayed high after the access to %h", address));
     end
-    if (cfg_resets == resets_at_start && compute_resets == compute_resets_at_start && cycle - start_cycle > transfer_cycles)
+    if (cfg_resets == resets_at_start && compute_resets == compute_resets_at_start && request_hold == 0 &&
+        cycle - start_cycle > transfer_cycles)
       transfer_cycles = cycle - start_cycle;
     reg_busy = 1'b0;
   endtask
@@ -720,19 +792,22 @@ module mxu_tb;
   // Resets
   // ===========================================================================
 
+  // Ops and fill beats stay offered through the reset, so that the first
+  // edges may take some and the later ones must take none. They are
+  // withdrawn as the pin rises, as by an L2 side reset with the engine.
   task automatic compute_pulse(input real length_ns);
     rst_n = 1'b0;
-    op_flush = 1'b1;
-    fill_flush = 1'b1;
-    op_valid = 1'b0;
-    l2_fill_valid = 1'b0;
     enable_state = ENABLE_UNKNOWN;
     enable_pending = 1'b0;
     compute_resets++;
     #(length_ns);
     rst_n = 1'b1;
-    op_flush = 1'b0;
-    fill_flush = 1'b0;
+    op_valid = 1'b0;
+    presenting = 1'b0;
+    loaded = 1'b0;
+    drive_q.delete();
+    l2_fill_valid = 1'b0;
+    fill_q.delete();
   endtask
 
   task automatic config_pulse(input real length_ns);
@@ -810,7 +885,7 @@ module mxu_tb;
       end
       foreach (drive_q[slot]) begin
         if (drive_q[slot].fill >= 0 && !drive_q[slot].fill_pushed) begin
-          fill_q.push_back('{fill: drive_q[slot].fill, due: cycle + longint'(command_mem[drive_q[slot].command][94:80])});
+          fill_q.push_back('{fill: drive_q[slot].fill, due: cycle + longint'(command_mem[drive_q[slot].command][93:80])});
           drive_q[slot].fill_pushed = 1'b1;
         end
       end
@@ -998,6 +1073,24 @@ module mxu_tb;
         end
         CMD_WATCHDOG:
           watchdog_cycles = longint'(word[63:32]);
+        CMD_FILL_MARK: begin
+          fill_mark_armed = 1'b1;
+          fill_mark_edge = -1;
+        end
+        CMD_REQUEST_HOLD:
+          request_hold = int'(word[63:32]);
+        CMD_FILLS_WITHIN: begin
+          delta = 0;
+          while (fill_mark_edge < 0 || fills_total - fill_mark_count < longint'(word[63:32])) begin
+            if (fill_mark_edge >= 0 && cycle >= fill_mark_edge + longint'(word[95:64]))
+              fail($sformatf("%0d of %0d fill beats within %0d cycles of the LOAD accepted at cycle %0d",
+                             fills_total - fill_mark_count, word[63:32], word[95:64], fill_mark_edge));
+            @(negedge clk);
+            delta++;
+            if (delta > 2000)
+              fail("no LOAD accepted after the fill mark");
+          end
+        end
         CMD_BEATS_WITHIN: begin
           delta = 0;
           while (beats_done - drain_mark < longint'(word[63:32])) begin
