@@ -267,6 +267,9 @@ func      0         functional, clocks as above
 shift     1         scan shift at 100 MHz on both clocks
 ========= ========= ===========================================================
 
+In shift, scan_in and scan_out have 4 ns of the 10 ns period outside the
+block each way, and the functional ports keep their functional budgets.
+
 Every flop is scanned. There are 16 chains. Chain 15 holds the ``cfg_clk``
 flops and chains 0 to 14 the ``clk`` flops, so no chain crosses a clock
 domain. No chain ends on the first stage of a synchronizer. ASAP7 has no

@@ -35,3 +35,66 @@ sdc  = ["flow/mxu_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["flow/mxu_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs*request_level*", "u_regs*ack_level*"]
+reason = "the register port's four-phase handshake passes the request level into clk and the acknowledge level into cfg_clk, each through a two-flop mxu_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs*held_we*", "u_regs*held_addr*", "u_regs*held_wdata*"]
+reason = "held request fields, loaded through a cfg_clk gate before the request level rises and read in clk only while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs*read_hold*"]
+reason = "read data held in clk before the acknowledge level rises, loaded into reg_rdata through a cfg_clk gate enabled by the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "cfg_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each through a two-flop mxu_reset_sync in its own domain"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["op_data[28]", "op_data[29]", "op_data[30]", "op_data[31]", "op_data[32]", "op_data[33]", "op_data[34]", "op_data[35]", "op_data[36]", "op_data[37]", "op_data[38]", "op_data[39]"]
+reason = "op_data bits 39 to 28 are an unused field of the op encoding, ignored by every op"
+
+# ------------------------------------------------------------------------------
+# Port budgets beyond the specification's functional ones
+# ------------------------------------------------------------------------------
+# Scan ports carry no data in functional mode and take the core ports' budget.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+# Scan shift at 100 MHz gives the tester 4 ns each way on the scan ports.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# The functional ports keep their functional budgets in shift, and none is
+# tighter than the core ports' 445 ps.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+# Core-side drivers and loads at every port
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 4

@@ -1,0 +1,74 @@
+# =============================================================================
+# Makefile  Implementation flow of the matrix engine
+# =============================================================================
+
+SHELL      := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+FLOW_HOME  ?= /opt/orfs/flow
+THREADS    := 8
+BUILD      := build/mxu
+ORFS_WORK  := $(CURDIR)/build/orfs
+OPENROAD   := openroad -no_init -exit -threads $(THREADS)
+TIMED       = /usr/bin/time -f '%e s, %M kB' -o $(@D)/runtime.txt
+
+export FLOW_HOME
+
+# The platform sets its own list, so the flop without a scan twin is added
+# on the command line.
+DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+ORFS       := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+              DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
+              NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
+
+RTL        := $(sort $(wildcard rtl/*.sv))
+SDC        := flow/mxu_func.sdc flow/mxu_flow.sdc
+SETUP      := flow/setup.tcl
+
+.PHONY: synth scan_swap floorplan pdn place flow FORCE
+
+synth:     $(BUILD)/synth/mxu.v
+scan_swap: $(BUILD)/scan_swap/mxu.odb
+floorplan: $(BUILD)/floorplan/mxu.odb
+pdn:       $(BUILD)/pdn/mxu.odb
+place:     $(BUILD)/place/mxu.odb $(BUILD)/place/mxu_place.png
+flow:      place
+
+# =============================================================================
+# Input stamps
+# =============================================================================
+
+# Each stage is redone when the content of its inputs changes. A stamp holds
+# the digest of the inputs and is rewritten only when that digest moves, so
+# make's date check on the stamp follows the content.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(BUILD)/synth/inputs.sha256:     $(RTL) flow/config.mk FORCE ; $(stamp)
+$(BUILD)/scan_swap/inputs.sha256: $(BUILD)/synth/mxu.v flow/scan_swap.tcl $(SETUP) FORCE ; $(stamp)
+$(BUILD)/floorplan/inputs.sha256: $(BUILD)/scan_swap/mxu.odb flow/floorplan.tcl flow/outline.tcl FORCE ; $(stamp)
+$(BUILD)/pdn/inputs.sha256:       $(BUILD)/floorplan/mxu.odb flow/pdn.tcl FORCE ; $(stamp)
+$(BUILD)/place/inputs.sha256:     $(BUILD)/pdn/mxu.odb flow/place.tcl flow/scan_stitch.tcl $(SETUP) $(SDC) FORCE ; $(stamp)
+
+FORCE:
+
+# =============================================================================
+# Stages
+# =============================================================================
+
+$(BUILD)/synth/mxu.v: $(BUILD)/synth/inputs.sha256
+	$(ORFS) clean_synth > /dev/null
+	$(TIMED) $(ORFS) synth > $(BUILD)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/synth/synth.log; false)
+	cp $(ORFS_WORK)/results/asap7/mxu/base/1_2_yosys.v $@
+	$(OPENROAD) flow/cells.tcl 2>&1 | tee $(BUILD)/synth/cells.log
+
+$(BUILD)/%/mxu.odb: $(BUILD)/%/inputs.sha256
+	@mkdir -p $(@D)/reports
+	$(TIMED) $(OPENROAD) flow/$*.tcl 2>&1 | tee $(@D)/$*.log
+
+# The picture needs the GUI's renderer, which runs offscreen here.
+$(BUILD)/place/mxu_place.png: $(BUILD)/place/mxu.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -gui -threads $(THREADS) flow/image.tcl 2>&1 | tee $(@D)/image.log

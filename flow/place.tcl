@@ -1,0 +1,169 @@
+# =============================================================================
+# place.tcl  Placement, scan stitching and timing repair
+# =============================================================================
+
+read_db build/mxu/pdn/mxu.odb
+source flow/setup.tcl
+read_sdc flow/mxu_flow.sdc
+
+# Falling-edge flops and the flop without a scan twin stay out, and clock
+# gates keep the size the RTL wrapper gives them.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* SDFL* ICG* DHL* DLL*}
+
+source $platform_dir/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+file mkdir build/mxu/place/reports
+set reports build/mxu/place/reports
+
+# =============================================================================
+# Global placement
+# =============================================================================
+
+global_placement -timing_driven -routability_driven -density 0.62 -pad_left 1 -pad_right 1
+
+# =============================================================================
+# Scan chains
+# =============================================================================
+
+source flow/scan_stitch.tcl
+
+# =============================================================================
+# Electrical and timing repair
+# =============================================================================
+
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+repair_timing -setup -repair_tns 100
+
+# =============================================================================
+# Legalization
+# =============================================================================
+
+# Buffers added by repair belong to no group, so the legalizer would move
+# them out of the unit regions. Each joins the region that it was put in,
+# and port buffers, which sit on the die edge, the region at that edge.
+proc adopt_new_cells {} {
+  set block [ord::get_db_block]
+  set core  [$block getCoreArea]
+  foreach region [$block getRegions] {
+    set box   [lindex [$region getBoundaries] 0]
+    set group [lindex [$region getGroups] 0]
+    set count 0
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+      lassign [$inst getLocation] x y
+      set x [expr {min(max($x, [$core xMin]), [$core xMax] - 1)}]
+      set y [expr {min(max($y, [$core yMin]), [$core yMax] - 1)}]
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        $group addInst $inst
+        incr count
+      }
+    }
+    puts "place: $count new cells join region [$region getName]"
+  }
+}
+
+adopt_new_cells
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# =============================================================================
+# Reports
+# =============================================================================
+
+estimate_parasitics -placement
+
+proc corner_summary {corner} {
+  set scene [sta::find_scene $corner]
+  return [format "%-5s setup WNS %8.1f ps TNS %10.1f ps, hold WNS %8.1f ps TNS %10.1f ps" $corner \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+}
+
+set summary [open $reports/summary.txt w]
+foreach corner {slow fast} {
+  puts $summary [corner_summary $corner]
+  puts [corner_summary $corner]
+  report_checks -scenes $corner -path_delay max -group_path_count 10 -fields {slew cap fanout} \
+    > $reports/setup_$corner.rpt
+  report_checks -scenes $corner -path_delay min -group_path_count 10 -fields {slew cap fanout} \
+    > $reports/hold_$corner.rpt
+}
+report_wns > $reports/wns.rpt
+report_tns > $reports/tns.rpt
+close $summary
+
+# Worst path into each pipeline stage and across each port interface
+set array_operands [get_cells {u_array/a_q* u_array/g_column*b_q*}]
+set stage_paths [list \
+  "register file read to operand registers" [list -to $array_operands] \
+  "multiply"                                [list -from $array_operands -to [get_cells u_array/g_column*product_q*]] \
+  "dot sums"                                [list -from [get_cells u_array/g_column*product_q*] -to [get_cells u_array/g_column*dot_q*]] \
+  "dot sums to W register"                  [list -from [get_cells u_array/g_column*dot_q*] -to [get_cells u_rowpath/bank_wdata*]] \
+  "bank read through select and add"        [list -from [get_cells u_bank*/u_ram] -to [get_cells u_rowpath/bank_wdata*]] \
+  "W register to bank"                      [list -to [get_cells u_bank*/u_ram]] \
+  "L2 input pins"                           [list -from [get_ports {l2_fill_valid l2_fill_data[*] l2_store_ready}]] \
+  "L2 output pins"                          [list -to [get_ports {l2_fill_ready l2_store_valid l2_store_data[*]}]] \
+  "op input pins"                           [list -from [get_ports {op_valid op_data[*]}]] \
+  "op and completion output pins"           [list -to [get_ports {op_ready cpl_valid cpl_tag[*]}]]]
+
+close [open $reports/stages_slow.rpt w]
+foreach {stage selection} $stage_paths {
+  set heading [open $reports/stages_slow.rpt a]
+  puts $heading "==== $stage"
+  close $heading
+  report_checks -scenes slow -path_delay max {*}$selection -fields {slew cap fanout} >> $reports/stages_slow.rpt
+}
+
+# =============================================================================
+# Threshold voltage share and region density
+# =============================================================================
+
+set block [ord::get_db_block]
+set cell_count 0
+set slvt_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+  incr cell_count
+  if {[string match *_SL [$master getName]]} {
+    incr slvt_count
+  }
+}
+set summary [open $reports/summary.txt a]
+puts $summary [format "cells %d without taps, SLVT %d (%.1f%%)" $cell_count $slvt_count \
+  [expr {100.0 * $slvt_count / $cell_count}]]
+
+foreach region [$block getRegions] {
+  set box  [lindex [$region getBoundaries] 0]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    lassign [$inst getLocation] x y
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+    }
+  }
+  set region_area [expr {double([$box getDX]) * [$box getDY]}]
+  puts $summary [format "region %-8s cell density %.1f%%" [$region getName] [expr {100 * $area / $region_area}]]
+}
+close $summary
+
+write_db build/mxu/place/mxu.odb
+
+# =============================================================================
+# Congestion
+# =============================================================================
+
+# A global route of the placed design, for its overflow only; the table is
+# in the stage log. The database is already written, so the routes are not
+# kept.
+global_route -congestion_iterations 30 -allow_congestion -verbose \
+  -congestion_report_file $reports/congestion.rpt
