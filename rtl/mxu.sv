@@ -110,9 +110,8 @@ module mxu #(
   logic [2:0] row_trk;
   logic       load_a;
   logic       load_b;
-  logic [3:0] a_addr;
-  logic [2:0] a_group;
-  logic [3:0] b_addr;
+  logic [8*NREG-1:0] a_select;
+  logic [NREG-1:0]   b_select;
   logic       fill_head_valid;
   logic       fill_we;
   logic [3:0] fill_addr;
@@ -150,9 +149,8 @@ module mxu #(
     .row_trk          (row_trk),
     .load_a           (load_a),
     .load_b           (load_b),
-    .a_addr           (a_addr),
-    .a_group          (a_group),
-    .b_addr           (b_addr),
+    .a_select         (a_select),
+    .b_select         (b_select),
     .fill_valid       (fill_head_valid),
     .fill_we          (fill_we),
     .fill_addr        (fill_addr),
@@ -187,10 +185,9 @@ module mxu #(
   ) u_opreg (
     .clk       (clk),
     .scan_en   (scan_en),
-    .a_addr    (a_addr),
-    .a_group   (a_group),
+    .a_select  (a_select),
     .a_data    (a_data),
-    .b_addr    (b_addr),
+    .b_select  (b_select),
     .b_data    (b_data),
     .s_addr    (store_addr),
     .s_data    (store_data),
@@ -223,7 +220,8 @@ module mxu #(
   logic [255:0]  bank_wdata;
   logic [1023:0] bank_rdata;
   logic          store_push;
-  logic [255:0]  store_push_data;
+  logic [255:0]  store_push_row;
+  logic          store_push_register;
   logic [2:0]    store_push_trk;
 
   mxu_rowpath u_rowpath (
@@ -249,9 +247,9 @@ module mxu #(
     .bank_wdata     (bank_wdata),
     .bank_rdata     (bank_rdata),
     .store_addr     (store_addr),
-    .store_data     (store_data),
     .push           (store_push),
-    .push_data      (store_push_data),
+    .push_row       (store_push_row),
+    .push_register  (store_push_register),
     .push_trk       (store_push_trk),
     .move_we        (move_we),
     .move_addr      (move_addr),
@@ -313,17 +311,19 @@ module mxu #(
   );
 
   mxu_store u_store (
-    .clk            (clk),
-    .rst            (rst),
-    .scan_en        (scan_en),
-    .push           (store_push),
-    .push_data      (store_push_data),
-    .push_trk       (store_push_trk),
-    .l2_store_valid (l2_store_valid),
-    .l2_store_ready (l2_store_ready),
-    .l2_store_data  (l2_store_data),
-    .sent           (store_sent),
-    .sent_trk       (store_sent_trk)
+    .clk                (clk),
+    .rst                (rst),
+    .scan_en            (scan_en),
+    .push               (store_push),
+    .push_row           (store_push_row),
+    .push_register_data (store_data),
+    .push_register      (store_push_register),
+    .push_trk           (store_push_trk),
+    .l2_store_valid     (l2_store_valid),
+    .l2_store_ready     (l2_store_ready),
+    .l2_store_data      (l2_store_data),
+    .sent               (store_sent),
+    .sent_trk           (store_sent_trk)
   );
 
 endmodule

@@ -7,11 +7,10 @@ module mxu_opreg #(
 ) (
   input  logic         clk,
   input  logic         scan_en,
-  input  logic [3:0]   a_addr,
-  input  logic [2:0]   a_group,
-  output logic [31:0]  a_data,
-  input  logic [3:0]   b_addr,
-  output logic [255:0] b_data,
+  input  logic [8*NREG-1:0] a_select,
+  output logic [31:0]        a_data,
+  input  logic [NREG-1:0]    b_select,
+  output logic [255:0]       b_data,
   input  logic [3:0]   s_addr,
   output logic [255:0] s_data,
   input  logic         fill_we,
@@ -27,8 +26,6 @@ module mxu_opreg #(
   // ===========================================================================
 
   logic [256*NREG-1:0] register_value;
-  logic [NREG-1:0]     a_select;
-  logic [NREG-1:0]     b_select;
   logic [NREG-1:0]     s_select;
 
   // Addresses of NREG and above match no register, so such writes are
@@ -60,8 +57,6 @@ module mxu_opreg #(
 
     assign register_value[256*r +: 256] = value_q;
 
-    assign a_select[r] = a_addr == INDEX;
-    assign b_select[r] = b_addr == INDEX;
     assign s_select[r] = s_addr == INDEX;
   end
 
@@ -69,21 +64,14 @@ module mxu_opreg #(
   // Read ports
   // ===========================================================================
 
-  logic [7:0] group_select;
-
-  for (genvar g = 0; g < 8; g++) begin : g_group
-    localparam logic [2:0] GROUP = g;
-
-    assign group_select[g] = a_group == GROUP;
-  end
-
   // Each port is an OR of entries masked by a one-hot select, which
-  // synthesis can balance across the sliced layout.
+  // synthesis can balance across the sliced layout. The A and B selects
+  // arrive decoded from flops, bit 8r+g for group g of register r.
   always_comb begin
     a_data = '0;
     for (int g = 0; g < 8; g++) begin
       for (int r = 0; r < NREG; r++) begin
-        a_data = a_data | ({32{group_select[g] && a_select[r]}} & register_value[256*r + 32*g +: 32]);
+        a_data = a_data | ({32{a_select[8*r + g]}} & register_value[256*r + 32*g +: 32]);
       end
     end
   end

@@ -29,10 +29,10 @@ module mxu_rowpath (
   input  logic [1023:0] bank_rdata,
 
   output logic [3:0]    store_addr,
-  input  logic [255:0]  store_data,
 
   output logic          push,
-  output logic [255:0]  push_data,
+  output logic [255:0]  push_row,
+  output logic          push_register,
   output logic [2:0]    push_trk,
 
   output logic          move_we,
@@ -201,12 +201,14 @@ module mxu_rowpath (
     assign sum_row[32*j +: 32] = base_row[32*j +: 32] + addend;
   end
 
-  // Register STORE reads the store port in its A stage. Its data joins
-  // after the adders so that the accumulate loop sees a five-way select.
-  assign store_addr = a_ra;
-  assign push       = a_push;
-  assign push_data  = a_select_store ? store_data : base_row;
-  assign push_trk   = a_trk;
+  // Register STORE reads the store port in its A stage. Its data is
+  // selected in the store queue, next to the register file, so that it
+  // never crosses to the row path and back.
+  assign store_addr    = a_ra;
+  assign push          = a_push;
+  assign push_row      = base_row;
+  assign push_register = a_select_store;
+  assign push_trk      = a_trk;
 
   // ===========================================================================
   // W register

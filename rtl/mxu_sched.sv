@@ -32,9 +32,8 @@ module mxu_sched #(
 
   output logic        load_a,
   output logic        load_b,
-  output logic [3:0]  a_addr,
-  output logic [2:0]  a_group,
-  output logic [3:0]  b_addr,
+  output logic [8*NREG-1:0] a_select,
+  output logic [NREG-1:0]   b_select,
 
   input  logic        fill_valid,
   output logic        fill_we,
@@ -378,7 +377,28 @@ module mxu_sched #(
 
   logic       row_clk;
   logic       row_first;
-  logic [3:0] row_rb;
+
+  // Operand register selects are decoded in S and registered, so the R
+  // stage starts at the read multiplexers of the register file.
+  logic [3:0]          next_ra;
+  logic [2:0]          next_row;
+  logic [8*NREG-1:0]   next_a_select;
+  logic [NREG-1:0]     next_b_select;
+
+  assign next_ra  = sequence_valid ? sequence_ra : head_ra;
+  assign next_row = sequence_valid ? sequence_row : head_row;
+
+  for (genvar r = 0; r < NREG; r++) begin : g_select
+    localparam logic [3:0] INDEX = r;
+
+    for (genvar g = 0; g < 8; g++) begin : g_group
+      localparam logic [2:0] GROUP = g;
+
+      assign next_a_select[8*r + g] = next_ra == INDEX && next_row == GROUP;
+    end
+
+    assign next_b_select[r] = head_rb == INDEX;
+  end
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -423,14 +443,12 @@ module mxu_sched #(
       row_fwd        <= forward;
       row_trk        <= head_trk;
     end
-    row_rb <= head_rb;
+    a_select <= next_a_select;
+    b_select <= next_b_select;
   end
 
-  assign load_a  = row_valid && row_opa;
-  assign load_b  = row_valid && row_opa && row_first;
-  assign a_addr  = row_ra;
-  assign a_group = row_index;
-  assign b_addr  = row_rb;
+  assign load_a = row_valid && row_opa;
+  assign load_b = row_valid && row_opa && row_first;
 
   // Rows picked two edges back, for the bank check and the store read
   always_ff @(posedge clk) begin

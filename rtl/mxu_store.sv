@@ -7,7 +7,9 @@ module mxu_store (
   input  logic         rst,
   input  logic         scan_en,
   input  logic         push,
-  input  logic [255:0] push_data,
+  input  logic [255:0] push_row,
+  input  logic [255:0] push_register_data,
+  input  logic         push_register,
   input  logic [2:0]   push_trk,
   output logic         l2_store_valid,
   input  logic         l2_store_ready,
@@ -22,15 +24,17 @@ module mxu_store (
   // Transfer
   // ===========================================================================
 
-  logic [2:0] head_tracker;
+  logic [2:0]   head_tracker;
+  logic [255:0] push_data;
+  logic         valid_register;
 
-  logic valid_register;
+  assign push_data = push_register ? push_register_data : push_row;
 
   // The port closes in the first cycle of a reset too, before the flops
   // are cleared, so that no beat is given while the queue is dropped.
   assign l2_store_valid = valid_register && !rst;
   assign sent           = l2_store_valid && l2_store_ready;
-  assign sent_trk = head_tracker;
+  assign sent_trk       = head_tracker;
 
   // ===========================================================================
   // Queue control
