@@ -174,7 +174,7 @@ module mxu #(
 
   logic [31:0]  a_data;
   logic [255:0] b_data;
-  logic [3:0]   store_addr;
+  logic [NREG-1:0] store_select;
   logic [255:0] store_data;
   logic [255:0] fill_head_data;
   logic [255:0] move_data;
@@ -189,7 +189,7 @@ module mxu #(
     .a_data    (a_data),
     .b_select  (b_select),
     .b_data    (b_data),
-    .s_addr    (store_addr),
+    .s_select  (store_select),
     .s_data    (store_data),
     .fill_we   (fill_we),
     .fill_addr (fill_addr),
@@ -224,7 +224,9 @@ module mxu #(
   logic          store_push_register;
   logic [2:0]    store_push_trk;
 
-  mxu_rowpath u_rowpath (
+  mxu_rowpath #(
+    .NREG (NREG)
+  ) u_rowpath (
     .clk            (clk),
     .rst            (rst),
     .scan_en        (scan_en),
@@ -246,7 +248,7 @@ module mxu #(
     .bank_addr      (bank_addr),
     .bank_wdata     (bank_wdata),
     .bank_rdata     (bank_rdata),
-    .store_addr     (store_addr),
+    .store_select   (store_select),
     .push           (store_push),
     .push_row       (store_push_row),
     .push_register  (store_push_register),

@@ -5,20 +5,20 @@
 module mxu_opreg #(
   parameter int NREG = 8
 ) (
-  input  logic         clk,
-  input  logic         scan_en,
-  input  logic [8*NREG-1:0] a_select,
-  output logic [31:0]        a_data,
-  input  logic [NREG-1:0]    b_select,
-  output logic [255:0]       b_data,
-  input  logic [3:0]   s_addr,
-  output logic [255:0] s_data,
-  input  logic         fill_we,
-  input  logic [3:0]   fill_addr,
-  input  logic [255:0] fill_data,
-  input  logic         move_we,
-  input  logic [3:0]   move_addr,
-  input  logic [255:0] move_data
+  input  logic                clk,
+  input  logic                scan_en,
+  input  logic [8*NREG-1:0]   a_select,
+  output logic [31:0]         a_data,
+  input  logic [NREG-1:0]     b_select,
+  output logic [255:0]        b_data,
+  input  logic [NREG-1:0]     s_select,
+  output logic [255:0]        s_data,
+  input  logic                fill_we,
+  input  logic [3:0]          fill_addr,
+  input  logic [255:0]        fill_data,
+  input  logic                move_we,
+  input  logic [3:0]          move_addr,
+  input  logic [255:0]        move_data
 );
 
   // ===========================================================================
@@ -26,7 +26,6 @@ module mxu_opreg #(
   // ===========================================================================
 
   logic [256*NREG-1:0] register_value;
-  logic [NREG-1:0]     s_select;
 
   // Addresses of NREG and above match no register, so such writes are
   // dropped and such reads return zero.
@@ -57,7 +56,6 @@ module mxu_opreg #(
 
     assign register_value[256*r +: 256] = value_q;
 
-    assign s_select[r] = s_addr == INDEX;
   end
 
   // ===========================================================================
@@ -66,7 +64,8 @@ module mxu_opreg #(
 
   // Each port is an OR of entries masked by a one-hot select, which
   // synthesis can balance across the sliced layout. The A and B selects
-  // arrive decoded from flops, bit 8r+g for group g of register r.
+  // arrive decoded from flops, bit 8r+g for group g of register r, and the
+  // store select bit r for register r.
   always_comb begin
     a_data = '0;
     for (int g = 0; g < 8; g++) begin

@@ -2,7 +2,9 @@
 // mxu_rowpath.sv  Row stages M to W, bank ports, accumulators
 // =============================================================================
 
-module mxu_rowpath (
+module mxu_rowpath #(
+  parameter int NREG = 8
+) (
   input  logic          clk,
   input  logic          rst,
   input  logic          scan_en,
@@ -28,7 +30,7 @@ module mxu_rowpath (
   output logic [255:0]  bank_wdata,
   input  logic [1023:0] bank_rdata,
 
-  output logic [3:0]    store_addr,
+  output logic [NREG-1:0] store_select,
 
   output logic          push,
   output logic [255:0]  push_row,
@@ -173,10 +175,18 @@ module mxu_rowpath (
     end
   end
 
+  // The store port select is decoded in D, so the A stage starts at the
+  // register file's read multiplexers. A number of NREG or more selects
+  // nothing and reads zero.
+  logic [NREG-1:0] a_store_select;
+
   always_ff @(posedge clk) begin
     a_addr <= d_addr;
     a_ra   <= d_ra;
     a_trk  <= d_trk;
+    for (int r = 0; r < NREG; r++) begin
+      a_store_select[r] <= d_ra == 4'(r);
+    end
   end
 
   // ===========================================================================
@@ -204,7 +214,7 @@ module mxu_rowpath (
   // Register STORE reads the store port in its A stage. Its data is
   // selected in the store queue, next to the register file, so that it
   // never crosses to the row path and back.
-  assign store_addr    = a_ra;
+  assign store_select  = a_store_select;
   assign push          = a_push;
   assign push_row      = base_row;
   assign push_register = a_select_store;
