@@ -72,3 +72,34 @@ $(BUILD)/%/mxu.odb: $(BUILD)/%/inputs.sha256
 # The picture needs the GUI's renderer, which runs offscreen here.
 $(BUILD)/place/mxu_place.png: $(BUILD)/place/mxu.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -gui -threads $(THREADS) flow/image.tcl 2>&1 | tee $(@D)/image.log
+
+# =============================================================================
+# Models, bench and checks
+# =============================================================================
+
+include model/murphi/model.mk
+include scripts/checks.mk
+
+SIGNOFF := signoff run signoff/mxu.toml -j $(THREADS)
+
+.PHONY: bench bench-ci mutants coverage early ci
+
+bench:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff-bench
+
+mutants:
+	$(SIGNOFF) --only mutants --out build/signoff-mutants
+
+coverage:
+	$(SIGNOFF) --only coverage --out build/signoff-coverage
+
+# Landing set: the bench with its mutants
+bench-ci:
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff-ci
+
+# Constraints and taps of the placed design in every mode and corner
+early: $(BUILD)/place/mxu.odb
+	$(SIGNOFF) --early $(BUILD)/place/mxu.odb --out build/signoff-early
+
+ci:
+	bash scripts/ci.sh

@@ -156,6 +156,59 @@ foreach region [$block getRegions] {
 }
 close $summary
 
+# =============================================================================
+# Legality of macros and supplies
+# =============================================================================
+
+# Buffers from repair come without supply connections.
+global_connect
+
+# The stage fails on a bank outside the core, off the manufacturing grid,
+# not fixed or overlapping another bank, and on any supply pin left
+# unconnected.
+set core  [$block getCoreArea]
+set grid  [[ord::get_db_tech] getManufacturingGrid]
+set banks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+      [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "place: [$inst getName] lies outside the core"
+  }
+  if {[$box xMin] % $grid != 0 || [$box yMin] % $grid != 0} {
+    error "place: [$inst getName] is off the manufacturing grid"
+  }
+  if {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED"} {
+    error "place: [$inst getName] is not fixed ([$inst getPlacementStatus])"
+  }
+  foreach other $banks {
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+        [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      error "place: [$inst getName] overlaps [$other getName]"
+    }
+  }
+  lappend banks $inst
+}
+puts "place: [llength $banks] banks inside the core, on the grid, fixed and apart"
+
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+      puts "place: [$inst getName]/[[$iterm getMTerm] getName] has no supply net"
+      incr open_supplies
+    }
+  }
+}
+if {$open_supplies > 0} {
+  error "place: $open_supplies supply pins unconnected"
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 write_db build/mxu/place/mxu.odb
 
 # =============================================================================

@@ -1,0 +1,38 @@
+.. =============================================================================
+.. runs.rst  Table of implementation runs
+.. =============================================================================
+
+=================
+Andesite-MXU Runs
+=================
+
+1 Table
+=======
+
+Each run is named by the commit whose files it was built from. Slacks are at
+the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner (FF) for
+hold, with 33 ps and 8 ps of uncertainty and the 5% derate. Before the clock
+tree the clocks are ideal and hold is not repaired, so hold figures there are
+only a guide. Overflow is the global route's total over M2 to M7. Area is the
+standard-cell area of the netlist with scan flops, as the floorplan check
+measures it. The bank timing rests on the typical-only SRAM view, so every
+slack here is an estimate.
+
+======== ============ ========= ========= ========= ========= ======= ========= =====================
+Run      Stage        Setup WNS Setup TNS Hold WNS  Overflow  DRC     Cells     Area (um2)
+======== ============ ========= ========= ========= ========= ======= ========= =====================
+3e32bf2  synthesis                                                    43,347    5,696 (NREG 8)
+85ec29a  placement    -6.9 ps   -10.8 ps  -8.7 ps   0         n/a     50,345    7,139 (NREG 12)
+9a310d7  placement    +0.4 ps   0.0 ps    -7.0 ps   0         n/a     53,206    7,180
+01d8d9e  placement    +2.3 ps   0.0 ps    -5.0 ps   0         n/a     52,013    7,123
+======== ============ ========= ========= ========= ========= ======= ========= =====================
+
+2 Records
+=========
+
+The runs that decided something have a record of their own.
+
+* ``r01_size.rst``: the cell count at NREG 8 and the choice of NREG 12.
+* ``r02_place.rst``: the first placements and the two RTL stages they
+  shortened.
+* ``cells.rst``: cells, flops and area by unit at each synthesis.
