@@ -37,8 +37,9 @@ accumulation after a compute reset must clear the tile with ZERO first.
 
 The block's supply pins are its VDD and VSS straps on M7, which run north to
 south at a pitch of 10.8 um for each rail. The core's M8 straps are expected
-to cross them at a pitch of 24 um for each rail, with a via stack at every
-crossing. The block's static IR analysis is fed at exactly those crossings,
+to cross them at a pitch of 24 um for each rail, VDD from 12 um and VSS from
+24 um above the block's core edge, with a via stack at every crossing. The
+feed points are generated from the layout by ``scripts/power_sources.py``. The block's static IR analysis is fed at exactly those crossings,
 and the block is designed for a drop of at most 2% of the supply per rail.
 The remaining 1% of the 3% budget is left to the core's M8 and M9 grid and
 its bumps. A coarser M8 pitch moves drop from the core's share into the

@@ -1,7 +1,7 @@
 # ==============================================================================
 # mxu.toml  Andesite-MXU sign-off configuration
 # ==============================================================================
-include = "signoff/mxu.limits.toml"
+include = ["signoff/mxu.limits.toml", "signoff/mxu.power.toml"]
 design  = "design.json"
 
 [files]
