@@ -4,7 +4,15 @@
 
 CHECK_OPENROAD ?= timeout 1200 openroad -no_splash -threads 2
 
-.PHONY: check-latency check-reset-x check-floorplan check-faults
+# Database for check-scan, check-vt and check-clock. Empty takes the latest
+# stage built, final first.
+DB ?=
+
+# Fault groups for check-faults, empty for every group on the placed design
+# and 'all' to add the clock tree
+FAULTS ?=
+
+.PHONY: check-latency check-reset-x check-floorplan check-scan check-vt check-clock check-faults
 
 check-latency:
 	python3 scripts/check_latency.py
@@ -16,5 +24,15 @@ check-reset-x:
 check-floorplan:
 	$(CHECK_OPENROAD) -python -exit scripts/check_floorplan.py
 
+check-scan:
+	python3 scripts/check_scan_flush.py $(DB)
+
+check-vt:
+	$(CHECK_OPENROAD) -python -exit scripts/check_vt_share.py $(DB)
+
+# Needs a database after CTS
+check-clock:
+	$(CHECK_OPENROAD) -python -exit scripts/check_clock_tree.py $(DB)
+
 check-faults:
-	bash scripts/run_faults.sh
+	bash scripts/run_faults.sh $(FAULTS)

@@ -1,6 +1,6 @@
 #!/bin/bash
 # =============================================================================
-# ci.sh  Landing checks: bench, mutants, flow to placement, early sign-off
+# ci.sh  Landing checks: bench, mutants, flow to placement, own checks
 # =============================================================================
 
 cd "$(dirname "$0")/.."
@@ -34,6 +34,8 @@ step early      make early
 step floorplan  make check-floorplan
 step latency    make check-latency
 step reset_x    make check-reset-x
+step scan       make check-scan DB=build/mxu/place/mxu.odb
+step vt         make check-vt DB=build/mxu/place/mxu.odb
 step faults     make check-faults
 
 if [ "$failed" -ne 0 ]; then
