@@ -92,7 +92,8 @@ The faults of the first review are listed below.
      - The analysis is fed only where the core's M8 straps cross the M7
        straps, at the pitch in the integration notes, and the block is
        designed for 2%.
-     - ``signoff`` ir with those sources (not yet run)
+     - ``signoff`` ir with the feed points of ``signoff/mxu.power.toml``
+       (not yet run on a routed block)
    * - DR-9
      - The plan said clocking the banks early costs the read path. It helps
        the read path and costs setup on write data and address.
