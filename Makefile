@@ -25,13 +25,17 @@ RTL        := $(sort $(wildcard rtl/*.sv))
 SDC        := flow/mxu_func.sdc flow/mxu_flow.sdc
 SETUP      := flow/setup.tcl
 
-.PHONY: synth scan_swap floorplan pdn place flow FORCE
+.PHONY: synth scan_swap floorplan pdn place cts route final views flow FORCE
 
 synth:     $(BUILD)/synth/mxu.v
 scan_swap: $(BUILD)/scan_swap/mxu.odb
 floorplan: $(BUILD)/floorplan/mxu.odb
 pdn:       $(BUILD)/pdn/mxu.odb
 place:     $(BUILD)/place/mxu.odb $(BUILD)/place/mxu_place.png
+cts:       $(BUILD)/cts/mxu.odb
+route:     $(BUILD)/route/mxu.odb
+final:     $(BUILD)/final/mxu.odb
+views:     $(BUILD)/views/mxu_slow.lib $(BUILD)/views/mxu_fast.lib
 flow:      place
 
 # =============================================================================
@@ -52,6 +56,10 @@ $(BUILD)/scan_swap/inputs.sha256: $(BUILD)/synth/mxu.v flow/scan_swap.tcl $(SETU
 $(BUILD)/floorplan/inputs.sha256: $(BUILD)/scan_swap/mxu.odb flow/floorplan.tcl flow/outline.tcl FORCE ; $(stamp)
 $(BUILD)/pdn/inputs.sha256:       $(BUILD)/floorplan/mxu.odb flow/pdn.tcl FORCE ; $(stamp)
 $(BUILD)/place/inputs.sha256:     $(BUILD)/pdn/mxu.odb flow/place.tcl flow/scan_stitch.tcl $(SETUP) $(SDC) FORCE ; $(stamp)
+$(BUILD)/cts/inputs.sha256:       $(BUILD)/place/mxu.odb flow/cts.tcl flow/backend.tcl $(SETUP) $(SDC) FORCE ; $(stamp)
+$(BUILD)/route/inputs.sha256:     $(BUILD)/cts/mxu.odb flow/route.tcl flow/backend.tcl $(SETUP) $(SDC) FORCE ; $(stamp)
+$(BUILD)/final/inputs.sha256:     $(BUILD)/route/mxu.odb flow/final.tcl $(SETUP) FORCE ; $(stamp)
+$(BUILD)/views/inputs.sha256:     $(BUILD)/final/mxu.odb flow/views.tcl flow/mxu_func.sdc FORCE ; $(stamp)
 
 FORCE:
 
@@ -72,6 +80,16 @@ $(BUILD)/%/mxu.odb: $(BUILD)/%/inputs.sha256
 # The picture needs the GUI's renderer, which runs offscreen here.
 $(BUILD)/place/mxu_place.png: $(BUILD)/place/mxu.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -gui -threads $(THREADS) flow/image.tcl 2>&1 | tee $(@D)/image.log
+
+# The final stage also streams the GDS, and the picture follows it.
+$(BUILD)/final/mxu.gds: $(BUILD)/final/mxu.odb
+
+$(BUILD)/final/mxu_final.png: $(BUILD)/final/mxu.odb flow/final_image.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -gui -threads $(THREADS) flow/final_image.tcl 2>&1 | tee $(@D)/image.log
+
+# Hand-off views: each timing model in a session with one corner loaded
+$(BUILD)/views/mxu_%.lib: $(BUILD)/views/inputs.sha256
+	VIEW_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(@D)/views_$*.log
 
 # =============================================================================
 # Models, bench and checks
@@ -103,3 +121,11 @@ early: $(BUILD)/place/mxu.odb
 
 ci:
 	bash scripts/ci.sh
+
+# The whole block from a clean checkout to GDS and views, then sign-off and
+# the own checks on the final layout
+.PHONY: signoff
+signoff: final views $(BUILD)/final/mxu_final.png
+	$(SIGNOFF) --out build/signoff/mxu
+	$(MAKE) check-floorplan check-latency check-reset-x
+	$(MAKE) check-scan check-vt check-clock DB=$(BUILD)/final/mxu.odb

@@ -40,7 +40,11 @@ set_case_analysis 0 [get_ports scan_en]
 # Drivers and loads
 # =============================================================================
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The hand-off timing models are written without the driver, because a
+# model would count its delay into every arc that the core then times again.
+if {![info exists ::writing_views] || !$::writing_views} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl

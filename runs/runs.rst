@@ -25,6 +25,9 @@ Run      Stage        Setup WNS Setup TNS Hold WNS  Overflow  DRC     Cells     
 85ec29a  placement    -6.9 ps   -10.8 ps  -8.7 ps   0         n/a     50,345    7,139 (NREG 12)
 9a310d7  placement    +0.4 ps   0.0 ps    -7.0 ps   0         n/a     53,206    7,180
 01d8d9e  placement    +2.3 ps   0.0 ps    -5.0 ps   0         n/a     52,013    7,123
+85ec29a  clock tree   +5.2 ps   0.0 ps    +3.9 ps   n/a       n/a     54,030    r03
+85ec29a  global route +3.1 ps   0.0 ps    +2.5 ps   0         n/a               r03
+85ec29a  detail route                                         0                 r03, lost at filler
 ======== ============ ========= ========= ========= ========= ======= ========= =====================
 
 2 Records
@@ -35,4 +38,6 @@ The runs that decided something have a record of their own.
 * ``r01_size.rst``: the cell count at NREG 8 and the choice of NREG 12.
 * ``r02_place.rst``: the first placements and the two RTL stages they
   shortened.
+* ``r03_backend.rst``: the first clock tree and routing, on the placement
+  of 85ec29a.
 * ``cells.rst``: cells, flops and area by unit at each synthesis.

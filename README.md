@@ -21,15 +21,20 @@ register port (red, magenta) in the north-west corner, the multiplier array
 
 ## Status
 
-The block is not signed off. It has been taken through placement, and the
-clock tree, routing and the full sign-off run are still to come. Figures
-below are from the commits named in the table, and every timing figure rests
-on the bank's typical-only Liberty view, so it is an estimate.
+The block is not signed off. The current RTL has been taken through
+placement. The clock tree and routing stages have run once, on the placement
+of an earlier RTL (run r03: no global route overflow, setup +3.1 ps and hold
++2.5 ps after repair at global route, no DRC marker after detailed route),
+and the final database, GDS, views and the full sign-off run are still to
+come. Figures below are from the commits named in the table, and every
+timing figure rests on the bank's typical-only Liberty view, so it is an
+estimate.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Compute clock, setup at SS with 33 ps uncertainty and 5% OCV | 1111 ps, WNS >= 0 | +2.3 ps at placement, ideal clocks | 01d8d9e, `make place` |
-| Hold at FF with 8 ps uncertainty | WNS >= 0 | not yet repaired (before clock tree) | |
+| Hold at FF with 8 ps uncertainty | WNS >= 0 | +2.5 ps at global route, on the earlier RTL | 85ec29a placement, run r03 |
+| Clock skew over the clk registers | none set | 33.1 ps SS, 21.8 ps FF after the tree | 85ec29a placement, run r03 |
 | Issue to first row write into a bank | at most 8 cycles | 6 cycles | 01d8d9e, `make check-latency` |
 | Sustained workload | at most 9 cycles per OPA | 8.57 | 01d8d9e, `make bench` |
 | Cells | about 52,000 | 52,034 after synthesis, 52,013 placed without taps | 01d8d9e, `make place` |
@@ -38,6 +43,8 @@ on the bank's typical-only Liberty view, so it is an estimate.
 | Register file region density | at most 60% | 54.1% | 01d8d9e |
 | SLVT share of cells | at most 25% | 0.0% at placement | 01d8d9e |
 | Global route overflow | 0 | 0 after placement | 01d8d9e |
+| DRC markers after detailed route | 0 | 0, on the earlier RTL | 85ec29a placement, run r03 |
+| Scan chains | 16, chain 15 on cfg_clk | 16 chains of 7,096 flops shift clean | 01d8d9e, `make check-scan` |
 | Static IR drop per rail | at most 3% (2% for the block) | not yet run | |
 | Sign-off (`signoff run signoff/mxu.toml`) | SIGNOFF PASS | lock, design, bench, mutants, coverage and the early checks pass; the rest needs the routed block | 01d8d9e |
 
@@ -69,15 +76,18 @@ also needs rumur (Debian package `rumur`), which runs outside CI.
 
 The test command is `make ci`. It runs the bench with its mutants under
 `signoff`, the flow through placement, the early sign-off on the placed
-database, the floorplan, latency and four-state reset checks, and the fault
-cases of those checks, and ends with a line of passed and failed steps.
+database, the floorplan, latency, four-state reset, scan flush and
+threshold-voltage checks, and the fault cases of those checks, and ends with
+a line of passed and failed steps. It takes about 25 minutes on 8 threads.
 
 | Target | Does |
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `place` | flow stages, each redone when the content of its inputs changes |
 | `make bench`, `mutants`, `coverage` | `signoff` on the testbench |
 | `make early` | `signoff --early` on the placed database |
-| `make check-latency`, `check-reset-x`, `check-floorplan`, `check-faults` | own checks |
+| `make cts`, `route`, `final`, `views` | clock tree, routing, final database with GDS, hand-off views |
+| `make check-latency`, `check-reset-x`, `check-floorplan`, `check-scan`, `check-vt`, `check-clock`, `check-faults` | own checks |
+| `make signoff` | everything to GDS and views, then `signoff` and the own checks on the final layout |
 | `make model` | Murphi ordering models (outside CI) |
 | `make ci` | the landing checks |
 
