@@ -297,8 +297,25 @@ The outline is a rectangle whose aspect ratio is at most 1.3, set for 56%
 utilization. Utilization is standard cells and macros over the core area,
 measured at the floorplan on the netlist with its scan flops, before taps,
 buffers and the clock tree. The outline follows from the first full
-synthesis and is fixed at RTL freeze. The derivation and the fixed figures are
-given with the synthesis run in the runs table.
+synthesis at NREG 12 and is fixed at RTL freeze.
+
+============================================ ==================
+Item                                         Value
+============================================ ==================
+Standard cells with scan flops, NREG 12      7,138.7 um2
+Four banks, 33.25 x 46.8 um each             6,224.4 um2
+Core area at 56%                             23,863 um2
+Square core side                             154.48 um
+Core side on the row and track grid          154.44 um (572 rows)
+Margin to the die edge                       2.16 um
+Die                                          158.76 x 158.76 um
+Aspect ratio                                 1.0
+============================================ ==================
+
+The margin of 2.16 um is a multiple of the row height (0.27 um), the site
+width (0.054 um) and the M4 track pitch (0.048 um), so the banks' M4 pins,
+flush with the core edge, land on M4 tracks. Later netlists of the same RTL
+measure 55.97% to 56.20% on this outline.
 
 7.2 Regions
 -----------
@@ -388,3 +405,23 @@ and 666 ps on the core ports, so every port has a register next to its pin.
 ----------------------
 
 SLVT cells are limited to 25% of cells. Flops and the clock tree use LVT.
+Synthesis maps logic to LVT and RVT only, and timing repair may add SLVT.
+
+10.3 Static IR drop
+-------------------
+
+The limit of 3% applies to each rail at the power analysis corner (TT,
+0.70 V), which gives 21 mV. The block is designed for 2% (14 mV) and leaves
+1% (7 mV) to the core's M8 and M9 grid and its bumps, because the two drops
+add. The analysis feeds the block only at the crossings of the core's M8
+straps with the block's M7 straps (integration notes, section 3), so the
+block's figure contains no part of the core grid's drop.
+
+10.4 Scan chains
+----------------
+
+At NREG 12 the design holds 7,096 flops, 83 of them on ``cfg_clk``. Chain 15
+holds those 83, and the 7,013 ``clk`` flops are spread over chains 0 to 14 at
+467 or 468 each, so a full load takes 468 shift cycles, or 4.7 us at 100 MHz.
+Chains are stitched by location, so each runs through one area of the block
+and its links stay short.
