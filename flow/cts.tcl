@@ -13,9 +13,13 @@ read_db $input_odb
 source flow/setup.tcl
 read_sdc flow/mxu_flow.sdc
 
+# Flops and clock gates stay LVT, so timing repair swaps threshold voltage
+# on logic only.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* SDFL* ICG* DHL* DLL*}
+set_dont_use {SDFH*_ASAP7_75t_R SDFH*_ASAP7_75t_SL}
 
 source $platform_dir/setRC.tcl
+source flow/backend.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # The platform's clock wire estimate is 51 ohm/um, three times what the
@@ -32,41 +36,26 @@ proc step_time {name} {
   puts [format "cts: %-28s at %5d s" $name [expr {[clock seconds] - $::stage_start}]]
 }
 
-# =============================================================================
-# Region membership
-# =============================================================================
-
-# The unit regions are fences, and cells that belong to no group are pushed
-# out of them by the legalizer. Tree and repair buffers join the region that
-# they were put in.
-proc join_regions {} {
-  set block [ord::get_db_block]
-  set core  [$block getCoreArea]
-  foreach region [$block getRegions] {
-    set box   [lindex [$region getBoundaries] 0]
-    set group [lindex [$region getGroups] 0]
-    set count 0
-    foreach inst [$block getInsts] {
-      if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
-      lassign [$inst getLocation] x y
-      set x [expr {min(max($x, [$core xMin]), [$core xMax] - 1)}]
-      set y [expr {min(max($y, [$core yMin]), [$core yMax] - 1)}]
-      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-        $group addInst $inst
-        incr count
-      }
-    }
-    puts "cts: $count new cells join region [$region getName]"
+# Placement repair may have swapped a few flops to RVT or SLVT. They go
+# back to LVT before the tree is built on them.
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[regsub {^(SDFH\w+_ASAP7_75t)_(R|SL)$} $name {\1_L} lvt_name]} {
+    $inst swapMaster [[ord::get_db] findMaster $lvt_name]
+    incr swapped
   }
 }
+puts "cts: $swapped flops swapped back to LVT"
 
 # =============================================================================
 # Banks off the tree
 # =============================================================================
 
-# The tree builder puts macro clock pins on the tree of the clock gates,
-# which would clock the banks about 130 ps ahead of the registers. Their
-# clock pins are taken off here and tapped from the register tree below.
+# The tree builder puts the banks on one macro tree with the clock gates,
+# which clocked them anywhere from 40 ps ahead of the registers' mean to
+# 30 ps behind it. Their clock pins are taken off here and tapped from the
+# register tree below, where the lead can be set.
 set bank_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -117,6 +106,72 @@ read_sdc flow/mxu_flow.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Arrival of a clock pin in ps at one corner, midway between early and
+# late, as the port budgets measure it
+proc arrival {pin corner} {
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [expr {[dict get $arrivals clk $corner] * 1e12}]
+}
+
+# The clock gate above a register, or "ungated"
+proc gate_of {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ungated
+}
+
+# Mean slow-corner arrival of the registers behind each clock gate
+proc gate_arrivals {} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set groups {}
+  dict for {pin corners} $pins {
+    dict lappend groups [gate_of $pin] [expr {[dict get $corners slow] * 1e12}]
+  }
+  return [dict map {gate values} $groups {
+    expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+  }]
+}
+
+# =============================================================================
+# Clock gate balance
+# =============================================================================
+
+# The tree builder times each gated branch from the gate down but leaves
+# the gates' own spread. A gate whose registers are clocked more than
+# gate_tolerance ahead of the median gets delay buffers on its clock input,
+# one for each 25 ps.
+set gate_tolerance 15
+set gate_means     [gate_arrivals]
+set median         [lindex [lsort -real [dict values $gate_means]] [expr {[dict size $gate_means] / 2}]]
+set balance_report [open $reports/gate_balance.txt w]
+puts $balance_report [format "median of %d gate groups %.1f ps at the slow corner" [dict size $gate_means] $median]
+dict for {gate mean} $gate_means {
+  set count [expr {round(($median - $mean) / 25.0)}]
+  if {$gate eq "ungated" || $median - $mean <= $gate_tolerance || $count < 1} continue
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -load_pins [get_pins $gate/CLK] -buffer_cell BUFx4_ASAP7_75t_L \
+      -buffer_name clock_delay -net_name clock_delay
+  }
+  puts $balance_report [format "%-44s %6.1f ps, %d delay buffers" $gate $mean $count]
+}
+
+join_regions
+detailed_placement
+estimate_parasitics -placement
+
+set gate_means [gate_arrivals]
+dict for {gate mean} $gate_means {
+  puts $balance_report [format "after %-38s %6.1f ps" $gate $mean]
+}
+close $balance_report
+step_time "gates balanced"
+
 # =============================================================================
 # Bank clock taps
 # =============================================================================
@@ -139,17 +194,13 @@ while {[llength $frontier]} {
   set frontier $next
 }
 
-# Each bank gets one buffer beside its clock pin, fed from the tree net
+# Each bank gets a pair of clock buffers of its own, fed from the tree net
 # whose arrival puts the bank bank_lead ahead of the registers that drive
-# its inputs (slow corner, late arrivals). That covers the 50 ps hold at
-# the bank pins and gives the read path the same time.
-set bank_lead   80
-set bank_buffer BUFx8_ASAP7_75t_L
-set buffer_delay 25
-
-proc late_arrival {pin} {
-  return [get_property $pin arrival_max_rise]
-}
+# its inputs at the fast corner, where the 50 ps hold at the bank pins
+# binds. The read path gains the same time. pair_delay is the pair's delay
+# with the wire between them at the fast corner.
+set bank_lead   40
+set pair_delay  45
 
 set bank_report [open $reports/bank_taps.txt w]
 set bank_taps {}
@@ -163,66 +214,79 @@ foreach iterm $bank_pins {
     set inst [sta::sta_to_db_inst $cell]
     if {![[$inst getMaster] isSequential]} continue
     foreach register_pin [$inst getITerms] {
-      if {[$register_pin getSigType] ne "CLOCK"} continue
-      set arrival [late_arrival [sta::find_pin [get_full_name $cell]/[[$register_pin getMTerm] getName]]]
-      if {$arrival > 0} {
-        lappend arrivals $arrival
+      if {[$register_pin getSigType] eq "CLOCK" && [$register_pin getNet] ne "NULL"} {
+        lappend arrivals [arrival [sta::find_pin [get_full_name $cell]/[[$register_pin getMTerm] getName]] fast]
       }
     }
   }
   set reference [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  set wanted    [expr {$reference - $bank_lead - $buffer_delay}]
+  set wanted    [expr {$reference - $bank_lead - $pair_delay}]
 
   set pin_box [$iterm getBBox]
   set pin_x   [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y   [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 
-  # Nearest net within 60 um whose arrival is closest to the one wanted
+  # Net within 60 um of the pin whose arrival is closest to the one wanted
   set best "NULL"
   set best_error 1e9
   foreach net $tree_nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
     set distance 1e9
     foreach other [$net getITerms] {
       lassign [$other getAvgXY] found x y
-      set distance [expr {min($distance, abs($x - $pin_x) + abs($y - $pin_y))}]
+      if {abs($x - $pin_x) + abs($y - $pin_y) < $distance} {
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        set nearest  [list $x $y]
+      }
     }
-    set driver [$net getFirstOutput]
-    if {$distance > 60 * $dbu || $driver eq "NULL"} continue
-    set arrival [late_arrival [sta::find_pin [[$driver getInst] getName]/Y]]
-    set error [expr {abs($arrival - $wanted)}]
+    if {$distance > 60 * $dbu} continue
+    set error [expr {abs([arrival [sta::find_pin [[$driver getInst] getName]/Y] fast] - $wanted)}]
     if {$error < $best_error} {
-      set best $net
+      set best       $net
       set best_error $error
+      set best_point $nearest
     }
   }
   if {$best eq "NULL"} {
     error "no clock tree net within 60 um of $name/clk"
   }
 
-  dict set bank_taps $iterm $best
-  puts $bank_report [format "%-14s tap %-36s reference %6.1f ps, wanted %6.1f ps at the tap" \
+  dict set bank_taps $iterm [list $best {*}$best_point]
+  puts $bank_report [format "%-14s tap %-36s registers at %6.1f ps, tap wanted at %6.1f ps, fast corner" \
     $name [$best getName] $reference $wanted]
 }
 
-# The buffer stands just outside the halo of the pin face. It is made in
-# the database directly, because the resizer's insert_buffer stops on the
-# parasitics of the disconnected pin (EST-0104).
-set buffer_master [[ord::get_db] findMaster $bank_buffer]
+# A small buffer at the point of the tap net nearest the bank drives the
+# wire to a large buffer beside the bank pin face. The tap net, which also
+# clocks gates and registers, then sees one small input, and the bank's
+# 25 fF clock pin hangs on the large buffer. The cells are made in the
+# database directly, because insert_buffer stops on the disconnected pin
+# (EST-0104). The output net gets a name of its own, because a netlist
+# with an instance and a net of one name is not legal Verilog.
+proc add_clock_buffer {name master input x y} {
+  set block  [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
 dict for {iterm tap} $bank_taps {
+  lassign $tap tap_net tap_x tap_y
   set bank [$iterm getInst]
   regsub {/u_ram$} [$bank getName] {} bank_name
-  set buffer [odb::dbInst_create $block $buffer_master ${bank_name}_clock]
-  set net    [odb::dbNet_create $block ${bank_name}_clock]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $tap
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-
   set pin_box   [$iterm getBBox]
   set face_side [expr {[$bank getOrient] eq "MY" ? 1 : -1}]
-  $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 + $face_side * 6 * $dbu}] \
-    [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  $buffer setPlacementStatus PLACED
+  set bank_x    [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 + $face_side * 6 * $dbu}]
+  set bank_y    [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+  set wire [add_clock_buffer ${bank_name}_clock_tap BUFx4_ASAP7_75t_L $tap_net $tap_x $tap_y]
+  $iterm connect [add_clock_buffer ${bank_name}_clock BUFx12f_ASAP7_75t_L $wire $bank_x $bank_y]
 }
 close $bank_report
 global_connect
@@ -236,15 +300,6 @@ estimate_parasitics -placement
 # Timing repair after the tree
 # =============================================================================
 
-proc corner_summary {corner} {
-  set scene [sta::find_scene $corner]
-  return [format "%-5s setup WNS %8.1f ps TNS %10.1f ps, hold WNS %8.1f ps TNS %10.1f ps" $corner \
-    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
-    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-    [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
-    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
-}
-
 foreach corner {slow fast} {
   puts "cts: before repair [corner_summary $corner]"
 }
@@ -253,14 +308,22 @@ repair_design
 repair_timing -setup -repair_tns 100 -setup_margin 5
 step_time "setup repaired"
 
-# Hold is repaired with 10 ps of margin, since sign-off's single-corner
-# sessions read fast-corner hold a few ps worse than this session does.
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+# Hold keeps 4 ps of margin for the change from placement estimates to
+# extracted wires. Most hold paths here are scan shift paths between
+# registers of different clock gates, and every ps of margin there costs
+# hundreds of buffers.
+repair_timing -hold -hold_margin 4
 step_time "hold repaired"
 
 join_regions
 detailed_placement
 optimize_mirroring
+
+# Legalization and mirroring move cells, so hold is checked once more
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 4
+join_regions
+detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
@@ -275,62 +338,12 @@ step_time "written"
 # Reports
 # =============================================================================
 
+timing_reports $reports
 set summary [open $reports/summary.txt w]
 foreach corner {slow fast} {
   puts $summary [corner_summary $corner]
-  report_checks -scenes $corner -path_delay max -group_path_count 10 -fields {slew cap fanout} \
-    > $reports/setup_$corner.rpt
-  report_checks -scenes $corner -path_delay min -group_path_count 10 -fields {slew cap fanout} \
-    > $reports/hold_$corner.rpt
-  report_clock_skew -setup -scenes $corner > $reports/skew_setup_$corner.rpt
-  report_clock_skew -hold  -scenes $corner > $reports/skew_hold_$corner.rpt
-  report_clock_latency -scenes $corner > $reports/latency_$corner.rpt
 }
-
-# Mean arrival, spread and bank arrival for each clock and corner, by the
-# same measure that the port budgets use
-foreach clock {clk cfg_clk} {
-  lassign [::clock_arrival::measure $clock] name pins means
-  dict for {corner mean} $means {
-    set values {}
-    dict for {pin corners} $pins {
-      lappend values [dict get $corners $corner]
-    }
-    puts $summary [format "%-7s %-5s mean arrival %6.1f ps, earliest %6.1f ps, latest %6.1f ps, %d registers" \
-      $clock $corner [expr {$mean * 1e12}] [expr {[tcl::mathfunc::min {*}$values] * 1e12}] \
-      [expr {[tcl::mathfunc::max {*}$values] * 1e12}] [llength $values]]
-  }
-}
-lassign [::clock_arrival::measure clk] name pins means
-foreach iterm $bank_pins {
-  set pin  [get_pins [[$iterm getInst] getName]/clk]
-  set bank [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  dict for {corner arrival} [dict get $bank clk] {
-    puts $summary [format "%-14s %-5s clock arrival %6.1f ps, %5.1f ps ahead of the mean" \
-      [[$iterm getInst] getName] $corner [expr {$arrival * 1e12}] \
-      [expr {([dict get $means $corner] - $arrival) * 1e12}]]
-  }
-}
-
-# Cells and area
-set cell_count 0
-set cell_area  0.0
-set buffer_count 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
-  incr cell_count
-  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  if {[string match clkbuf* [$inst getName]] || [string match delaybuf* [$inst getName]]} {
-    incr buffer_count
-  }
-}
-puts $summary [format "cells %d without taps, %.1f um2, %d tree buffers" $cell_count $cell_area $buffer_count]
+clock_summary $summary
+cell_summary $summary
 close $summary
-report_design_area >> $reports/summary.txt
-
-report_checks -scenes slow -path_delay max -to [get_pins u_bank*/u_ram/*] -format full_clock_expanded \
-  > $reports/banks_setup_slow.rpt
-report_checks -scenes fast -path_delay min -to [get_pins u_bank*/u_ram/*] -format full_clock_expanded \
-  > $reports/banks_hold_fast.rpt
 step_time "done"

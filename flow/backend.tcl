@@ -1,0 +1,150 @@
+# =============================================================================
+# backend.tcl  Procedures shared by the tree and route stages
+# =============================================================================
+
+# =============================================================================
+# Region membership
+# =============================================================================
+
+# The unit regions are fences, and cells that belong to no group are pushed
+# out of them by the legalizer. Tree and repair buffers join the region that
+# they were put in.
+proc join_regions {} {
+  set block [ord::get_db_block]
+  set core  [$block getCoreArea]
+  foreach region [$block getRegions] {
+    set box   [lindex [$region getBoundaries] 0]
+    set group [lindex [$region getGroups] 0]
+    set count 0
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+      lassign [$inst getLocation] x y
+      set x [expr {min(max($x, [$core xMin]), [$core xMax] - 1)}]
+      set y [expr {min(max($y, [$core yMin]), [$core yMax] - 1)}]
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        $group addInst $inst
+        incr count
+      }
+    }
+    puts "$count new cells join region [$region getName]"
+  }
+}
+
+# =============================================================================
+# Timing figures
+# =============================================================================
+
+proc corner_summary {corner} {
+  set scene [sta::find_scene $corner]
+  return [format "%-5s setup WNS %8.1f ps TNS %10.1f ps, hold WNS %8.1f ps TNS %10.1f ps" $corner \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+}
+
+proc setup_slack {corner} {
+  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]]
+}
+
+# Path reports, skew and latency at both corners
+proc timing_reports {directory} {
+  foreach corner {slow fast} {
+    report_checks -scenes $corner -path_delay max -group_path_count 10 -sort_by_slack \
+      -fields {slew cap fanout} -format full_clock_expanded > $directory/setup_$corner.rpt
+    report_checks -scenes $corner -path_delay min -group_path_count 10 -sort_by_slack \
+      -fields {slew cap fanout} -format full_clock_expanded > $directory/hold_$corner.rpt
+    report_checks -scenes $corner -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+      -sort_by_slack -format end > $directory/setup_endpoints_$corner.rpt
+    report_checks -scenes $corner -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+      -sort_by_slack -format end > $directory/hold_endpoints_$corner.rpt
+    report_clock_skew -setup -scenes $corner > $directory/skew_$corner.rpt
+    report_clock_skew -hold  -scenes $corner >> $directory/skew_$corner.rpt
+    report_clock_latency -scenes $corner > $directory/latency_$corner.rpt
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $directory/electrical.rpt
+  report_checks -scenes slow -path_delay max -to [get_pins u_bank*/u_ram/*] -format full_clock_expanded \
+    > $directory/banks_setup_slow.rpt
+  report_checks -scenes fast -path_delay min -to [get_pins u_bank*/u_ram/*] -format full_clock_expanded \
+    > $directory/banks_hold_fast.rpt
+}
+
+# Mean, earliest and latest arrival of each clock at its registers, by the
+# measure that the port budgets use, the banks' lead on the clk mean, and
+# the largest clock slew at a register
+proc clock_summary {channel} {
+  foreach clock {clk cfg_clk} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    dict for {corner mean} $means {
+      set values {}
+      dict for {pin corners} $pins {
+        lappend values [dict get $corners $corner]
+      }
+      puts $channel [format "%-7s %-5s mean arrival %6.1f ps, earliest %6.1f ps, latest %6.1f ps, skew %5.1f ps, %d registers" \
+        $clock $corner [expr {$mean * 1e12}] [expr {[tcl::mathfunc::min {*}$values] * 1e12}] \
+        [expr {[tcl::mathfunc::max {*}$values] * 1e12}] \
+        [expr {([tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]) * 1e12}] \
+        [llength $values]]
+    }
+  }
+
+  lassign [::clock_arrival::measure clk] name pins means
+  foreach pin [get_pins u_bank*/u_ram/clk] {
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    dict for {corner arrival} [dict get $arrivals clk] {
+      puts $channel [format "%-18s %-5s clock arrival %6.1f ps, %5.1f ps ahead of the clk mean" \
+        [get_full_name $pin] $corner [expr {$arrival * 1e12}] \
+        [expr {([dict get $means $corner] - $arrival) * 1e12}]]
+    }
+  }
+
+  set worst 0.0
+  foreach pin [sta::all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  puts $channel [format "largest clock slew at a register %.1f ps (slow corner, %s)" $worst $worst_pin]
+}
+
+# Cell count and area without taps and fill, tree and hold buffers, SLVT
+# share, and utilization of cells, taps and banks over the core
+proc cell_summary {channel} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDefUnits]
+  set cells 0
+  set area  0.0
+  set used  0.0
+  set slvt  0
+  set tree  0
+  set hold  0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name   [$master getName]
+    set size   [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[string match FILLER* $name] || [string match DECAP* $name]} continue
+    set used [expr {$used + $size}]
+    if {[$master isBlock] || [string match TAPCELL* $name]} continue
+    incr cells
+    set area [expr {$area + $size}]
+    if {[string match *_SL $name]} {
+      incr slvt
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        incr tree
+      }
+    }
+    if {[string match hold* [$inst getName]]} {
+      incr hold
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
+  puts $channel [format "cells %d without taps, %.1f um2, %d on clock nets, %d hold buffers, SLVT %.1f%%" \
+    $cells $area $tree $hold [expr {100.0 * $slvt / $cells}]]
+  puts $channel [format "utilization %.1f%% of %.1f um2 (cells, taps and banks)" \
+    [expr {100 * $used / $core_area}] $core_area]
+}
