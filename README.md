@@ -21,9 +21,9 @@ register port (red, magenta) in the north-west corner, the multiplier array
 
 ## Status
 
-The block is not signed off. The current RTL has been taken through
-placement. The clock tree and routing stages have run once, on the placement
-of an earlier RTL (run r03: no global route overflow, setup +3.1 ps and hold
+The block is not signed off. The current RTL has been taken through the
+clock tree. The routing stages have run once, on the placement of an
+earlier RTL (run r03: no global route overflow, setup +3.1 ps and hold
 +2.5 ps after repair at global route, no DRC marker after detailed route),
 and the final database, GDS, views and the full sign-off run are still to
 come. Figures below are from the commits named in the table, and every
@@ -33,8 +33,9 @@ estimate.
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Compute clock, setup at SS with 33 ps uncertainty and 5% OCV | 1111 ps, WNS >= 0 | +2.3 ps at placement, ideal clocks | 01d8d9e, `make place` |
-| Hold at FF with 8 ps uncertainty | WNS >= 0 | +2.5 ps at global route, on the earlier RTL | 85ec29a placement, run r03 |
-| Clock skew over the clk registers | none set | 33.1 ps SS, 21.8 ps FF after the tree | 85ec29a placement, run r03 |
+| Setup after the clock tree | WNS >= 0 | +5.1 ps at SS, placement estimates | c0e40c5, `make cts`, run r04 |
+| Hold at FF with 8 ps uncertainty | WNS >= 0 | +3.9 ps after the tree; +2.5 ps at global route on the earlier RTL | c0e40c5 run r04; 85ec29a run r03 |
+| Clock skew over the clk registers | none set | 34.6 ps SS, 29.4 ps FF after the tree | c0e40c5, run r04 |
 | Issue to first row write into a bank | at most 8 cycles | 6 cycles | 01d8d9e, `make check-latency` |
 | Sustained workload | at most 9 cycles per OPA | 8.57 | 01d8d9e, `make bench` |
 | Cells | about 52,000 | 52,034 after synthesis, 52,013 placed without taps | 01d8d9e, `make place` |
