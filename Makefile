@@ -25,7 +25,7 @@ RTL        := $(sort $(wildcard rtl/*.sv))
 SDC        := flow/mxu_func.sdc flow/mxu_flow.sdc
 SETUP      := flow/setup.tcl
 
-.PHONY: synth scan_swap floorplan pdn place cts route final views flow FORCE
+.PHONY: synth scan_swap floorplan pdn place cts grt route final views flow FORCE
 
 synth:     $(BUILD)/synth/mxu.v
 scan_swap: $(BUILD)/scan_swap/mxu.odb
@@ -33,6 +33,7 @@ floorplan: $(BUILD)/floorplan/mxu.odb
 pdn:       $(BUILD)/pdn/mxu.odb
 place:     $(BUILD)/place/mxu.odb $(BUILD)/place/mxu_place.png
 cts:       $(BUILD)/cts/mxu.odb
+grt:       $(BUILD)/grt/mxu.odb
 route:     $(BUILD)/route/mxu.odb
 final:     $(BUILD)/final/mxu.odb
 views:     $(BUILD)/views/mxu_slow.lib $(BUILD)/views/mxu_fast.lib
@@ -57,7 +58,8 @@ $(BUILD)/floorplan/inputs.sha256: $(BUILD)/scan_swap/mxu.odb flow/floorplan.tcl 
 $(BUILD)/pdn/inputs.sha256:       $(BUILD)/floorplan/mxu.odb flow/pdn.tcl FORCE ; $(stamp)
 $(BUILD)/place/inputs.sha256:     $(BUILD)/pdn/mxu.odb flow/place.tcl flow/scan_stitch.tcl $(SETUP) $(SDC) FORCE ; $(stamp)
 $(BUILD)/cts/inputs.sha256:       $(BUILD)/place/mxu.odb flow/cts.tcl flow/backend.tcl $(SETUP) $(SDC) FORCE ; $(stamp)
-$(BUILD)/route/inputs.sha256:     $(BUILD)/cts/mxu.odb flow/route.tcl flow/backend.tcl $(SETUP) $(SDC) FORCE ; $(stamp)
+$(BUILD)/grt/inputs.sha256:       $(BUILD)/cts/mxu.odb flow/grt.tcl flow/backend.tcl $(SETUP) $(SDC) FORCE ; $(stamp)
+$(BUILD)/route/inputs.sha256:     $(BUILD)/grt/mxu.odb flow/route.tcl flow/backend.tcl $(SETUP) $(SDC) FORCE ; $(stamp)
 $(BUILD)/final/inputs.sha256:     $(BUILD)/route/mxu.odb flow/final.tcl $(SETUP) FORCE ; $(stamp)
 $(BUILD)/views/inputs.sha256:     $(BUILD)/final/mxu.odb flow/views.tcl flow/mxu_func.sdc FORCE ; $(stamp)
 
@@ -91,6 +93,17 @@ $(BUILD)/final/mxu_final.png: $(BUILD)/final/mxu.odb flow/final_image.tcl
 $(BUILD)/views/mxu_%.lib: $(BUILD)/views/inputs.sha256
 	VIEW_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(@D)/views_$*.log
 
+# Register file report on the final layout, with the route stage's
+# extracted wires
+$(BUILD)/route/mxu.spef: $(BUILD)/route/mxu.odb
+
+.PHONY: regfile
+regfile: $(BUILD)/regfile/regfile.rpt
+
+$(BUILD)/regfile/regfile.rpt: $(BUILD)/final/mxu.odb $(BUILD)/route/mxu.spef flow/regfile_report.tcl
+	@mkdir -p $(@D)
+	$(OPENROAD) flow/regfile_report.tcl 2>&1 | tee $(@D)/regfile.log
+
 # =============================================================================
 # Models, bench and checks
 # =============================================================================
@@ -111,9 +124,9 @@ mutants:
 coverage:
 	$(SIGNOFF) --only coverage --out build/signoff-coverage
 
-# Landing set: the bench with its mutants
+# Landing set: the bench with its mutants and, from RTL freeze, coverage
 bench-ci:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff-ci
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff-ci
 
 # Constraints and taps of the placed design in every mode and corner
 early: $(BUILD)/place/mxu.odb
@@ -125,7 +138,7 @@ ci:
 # The whole block from a clean checkout to GDS and views, then sign-off and
 # the own checks on the final layout
 .PHONY: signoff
-signoff: final views $(BUILD)/final/mxu_final.png
+signoff: final views regfile $(BUILD)/final/mxu_final.png
 	$(SIGNOFF) --out build/signoff/mxu
 	$(MAKE) check-floorplan check-latency check-reset-x
 	$(MAKE) check-scan check-vt check-clock DB=$(BUILD)/final/mxu.odb

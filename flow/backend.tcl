@@ -31,6 +31,42 @@ proc join_regions {} {
 }
 
 # =============================================================================
+# Wire estimates
+# =============================================================================
+
+# The platform's layer and signal wire values, with the capacitance
+# multiplied by factor. Via resistance is kept. Returns the layers' own
+# values, from which the clock wire is set.
+proc read_scaled_rc {file factor} {
+  set layers  {}
+  set channel [open $file]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+      set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $factor}]
+      dict set layers $layer [list -resistance $resistance -capacitance $capacitance]
+    } elseif {[regexp {^\s*set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $line -> resistance capacitance]} {
+      set_wire_rc -signal -resistance $resistance -capacitance [expr {$capacitance * $factor}]
+    } elseif {[regexp {^\s*set_layer_rc -via} $line]} {
+      {*}$line
+    }
+  }
+  close $channel
+  return $layers
+}
+
+# On the first routed layout, extraction read 15% more wire capacitance
+# than the platform's estimates over all nets, and 25 to 30% more on the
+# long read select nets of the register file, which then missed setup by
+# 100 ps and the 320 ps slew limit. Signal wires are estimated with 1.25
+# times the platform's capacitance. The tree's extracted latency and skew
+# came within 6 ps of the estimate, so clock wires keep M5's own values
+# (19 ohm/um, against the platform's clock estimate of 51).
+proc set_backend_rc {} {
+  set layer_rc [read_scaled_rc $::platform_dir/setRC.tcl 1.25]
+  set_wire_rc -clock {*}[dict get $layer_rc M5]
+}
+
+# =============================================================================
 # Timing figures
 # =============================================================================
 

@@ -18,14 +18,11 @@ read_sdc flow/mxu_flow.sdc
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* SDFL* ICG* DHL* DLL*}
 set_dont_use {SDFH*_ASAP7_75t_R SDFH*_ASAP7_75t_SL}
 
-source $platform_dir/setRC.tcl
 source flow/backend.tcl
-set_routing_layers -signal M2-M7 -clock M4-M7
 
-# The platform's clock wire estimate is 51 ohm/um, three times what the
-# tree sees. Its trunks run on M5 (19 ohm/um), and M4, M6 and M7 are no
-# worse, so the tree is built and timed with M5's values.
-set_wire_rc -clock -layer M5
+# Signal wires at 1.25 times the platform's capacitance, clock wires as M5
+set_backend_rc
+set_routing_layers -signal M2-M7 -clock M4-M7
 
 set block   [ord::get_db_block]
 set dbu     [$block getDefUnits]

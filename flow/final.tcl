@@ -18,9 +18,11 @@ file mkdir $final
 # Database, DEF and netlist
 # =============================================================================
 
-write_db      $final/mxu.odb
-write_def     $final/mxu.def
-write_verilog $final/mxu.v
+write_db  $final/mxu.odb
+write_def $final/mxu.def
+
+# Fill and tap cells have no logic and stay out of the netlist
+write_verilog -remove_cells {FILLER* TAPCELL*} $final/mxu.v
 
 # =============================================================================
 # GDS

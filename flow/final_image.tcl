@@ -27,9 +27,11 @@ save_image -area $area -width 1200 build/mxu/final/mxu_final.png
 # Global-route congestion
 # =============================================================================
 
-# The heat map is drawn from the route stage's guides, which were written
-# after the last repair and so name every signal net of this database.
-read_guides build/mxu/route/mxu.guide
+# The heat map needs the global router's own grid, which a database does
+# not keep, so the global route is run again here and not written.
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -allow_congestion
+gui::set_heatmap Routing rebuild
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Shape Types/Routing/*" visible false
 gui::set_display_controls "Heat Maps/Routing Congestion" visible true

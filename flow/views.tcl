@@ -51,6 +51,6 @@ write_timing_model -library_name mxu_$corner $views/mxu_$corner.lib
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/mxu.lef
-  write_verilog $views/mxu.v
+  write_verilog -remove_cells {FILLER* TAPCELL*} $views/mxu.v
   write_sdc -no_timestamp $views/mxu.sdc
 }

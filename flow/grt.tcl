@@ -1,0 +1,143 @@
+# =============================================================================
+# grt.tcl  Global route and timing repair on global-route wires
+# =============================================================================
+
+# INPUT_ODB reads a copy of the tree stage while that stage is being redone
+set input_odb build/mxu/cts/mxu.odb
+if {[info exists ::env(INPUT_ODB)]} {
+  set input_odb $::env(INPUT_ODB)
+}
+set stage_start [clock seconds]
+
+read_db $input_odb
+source flow/setup.tcl
+set ::clock_tree_built 1
+read_sdc flow/mxu_flow.sdc
+set_propagated_clock [all_clocks]
+
+# Flops and clock gates stay LVT, so timing repair swaps threshold voltage
+# on logic only.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* SDFL* ICG* DHL* DLL*}
+set_dont_use {SDFH*_ASAP7_75t_R SDFH*_ASAP7_75t_SL}
+
+source flow/backend.tcl
+
+# Signal wires at 1.25 times the platform's capacitance, clock wires as M5
+set_backend_rc
+
+# Signals on M2 to M7 and the tree on M4 to M7, as at placement. M8 and M9
+# belong to the core's grid.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+set reports build/mxu/grt/reports
+file mkdir $reports
+
+proc step_time {name} {
+  puts [format "grt: %-28s at %5d s" $name [expr {[clock seconds] - $::stage_start}]]
+}
+
+# Overflow markers of a congestion report, counted by layer and by unit
+# region, so a failed global route says where it failed
+proc congestion_summary {file} {
+  set block   [ord::get_db_block]
+  set dbu     [$block getDefUnits]
+  set markers {}
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+           $line -> x1 y1 x2 y2 layer]} {
+      lappend markers [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}] $layer]
+    }
+  }
+  close $channel
+  set counts {}
+  foreach marker $markers {
+    lassign $marker x y layer
+    set place outside
+    foreach region [$block getRegions] {
+      set box [lindex [$region getBoundaries] 0]
+      if {$x * $dbu >= [$box xMin] && $x * $dbu < [$box xMax] && $y * $dbu >= [$box yMin] && $y * $dbu < [$box yMax]} {
+        set place [$region getName]
+      }
+    }
+    dict incr counts "$layer $place"
+  }
+  set lines [list "[llength $markers] overflow markers"]
+  dict for {key count} $counts {
+    lappend lines [format "  %-7s %-8s %5d" {*}$key $count]
+  }
+  return [join $lines \n]
+}
+
+# =============================================================================
+# Global route
+# =============================================================================
+
+# An overflow stops the stage here, with the markers counted by place.
+pin_access
+step_time "pins accessed"
+if {[catch {global_route -congestion_iterations 30 -congestion_report_file $reports/congestion.rpt \
+              -verbose} message]} {
+  set summary [open $reports/summary.txt w]
+  puts $summary "global route failed: $message"
+  if {[file exists $reports/congestion.rpt]} {
+    puts $summary [congestion_summary $reports/congestion.rpt]
+  }
+  close $summary
+  error "global route failed, see $reports/summary.txt"
+}
+step_time "globally routed"
+
+estimate_parasitics -global_routing
+set summary [open $reports/summary.txt w]
+foreach corner {slow fast} {
+  puts $summary "global route, before repair: [corner_summary $corner]"
+  puts "grt: global route, before repair: [corner_summary $corner]"
+}
+
+# =============================================================================
+# Repair on global-route parasitics
+# =============================================================================
+
+repair_design
+repair_timing -setup -repair_tns 100 -setup_margin 5
+repair_timing -hold -hold_margin 4
+step_time "repaired"
+
+# Repair buffers are legalized and their nets routed again
+global_route -start_incremental
+join_regions
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+estimate_parasitics -global_routing
+
+# Legalization moves a few cells, so hold is checked once more
+global_route -start_incremental
+repair_timing -hold -hold_margin 4
+join_regions
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_hold.rpt
+estimate_parasitics -global_routing
+
+foreach corner {slow fast} {
+  puts $summary "global route, after repair:  [corner_summary $corner]"
+  puts "grt: global route, after repair: [corner_summary $corner]"
+}
+write_guides build/mxu/grt/mxu.guide
+timing_reports $reports
+step_time "global route reported"
+
+# Detailed routing starts only when the global route leaves setup within
+# 30 ps of closure, because detailed routing costs most of the flow's time
+# and does not mend a missed clock.
+set worst_setup [setup_slack slow]
+if {$worst_setup < -30} {
+  puts $summary [format "detailed route not started: setup WNS %.1f ps at the slow corner" $worst_setup]
+  close $summary
+  error "setup WNS $worst_setup ps after global route, see $reports/setup_slow.rpt"
+}
+
+close $summary
+write_db build/mxu/grt/mxu.odb
+step_time "written"
