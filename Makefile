@@ -25,7 +25,7 @@ RTL        := $(sort $(wildcard rtl/*.sv))
 SDC        := flow/mxu_func.sdc flow/mxu_flow.sdc
 SETUP      := flow/setup.tcl
 
-.PHONY: synth scan_swap floorplan pdn place cts grt route final views flow FORCE
+.PHONY: synth scan_swap floorplan pdn place cts grt route eco final views flow FORCE
 
 synth:     $(BUILD)/synth/mxu.v
 scan_swap: $(BUILD)/scan_swap/mxu.odb
@@ -35,6 +35,7 @@ place:     $(BUILD)/place/mxu.odb $(BUILD)/place/mxu_place.png
 cts:       $(BUILD)/cts/mxu.odb
 grt:       $(BUILD)/grt/mxu.odb
 route:     $(BUILD)/route/mxu.odb
+eco:       $(BUILD)/eco/mxu.odb
 final:     $(BUILD)/final/mxu.odb
 views:     $(BUILD)/views/mxu_slow.lib $(BUILD)/views/mxu_fast.lib
 flow:      place
@@ -60,7 +61,8 @@ $(BUILD)/place/inputs.sha256:     $(BUILD)/pdn/mxu.odb flow/place.tcl flow/scan_
 $(BUILD)/cts/inputs.sha256:       $(BUILD)/place/mxu.odb flow/cts.tcl flow/backend.tcl $(SETUP) $(SDC) FORCE ; $(stamp)
 $(BUILD)/grt/inputs.sha256:       $(BUILD)/cts/mxu.odb flow/grt.tcl flow/backend.tcl $(SETUP) $(SDC) FORCE ; $(stamp)
 $(BUILD)/route/inputs.sha256:     $(BUILD)/grt/mxu.odb flow/route.tcl flow/backend.tcl $(SETUP) $(SDC) FORCE ; $(stamp)
-$(BUILD)/final/inputs.sha256:     $(BUILD)/route/mxu.odb flow/final.tcl $(SETUP) FORCE ; $(stamp)
+$(BUILD)/eco/inputs.sha256:       $(BUILD)/route/mxu.odb $(BUILD)/route/mxu.spef flow/eco.tcl flow/backend.tcl $(SETUP) $(SDC) FORCE ; $(stamp)
+$(BUILD)/final/inputs.sha256:     $(BUILD)/eco/mxu.odb flow/final.tcl $(SETUP) FORCE ; $(stamp)
 $(BUILD)/views/inputs.sha256:     $(BUILD)/final/mxu.odb flow/views.tcl flow/mxu_func.sdc FORCE ; $(stamp)
 
 FORCE:
@@ -93,14 +95,14 @@ $(BUILD)/final/mxu_final.png: $(BUILD)/final/mxu.odb flow/final_image.tcl
 $(BUILD)/views/mxu_%.lib: $(BUILD)/views/inputs.sha256
 	VIEW_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(@D)/views_$*.log
 
-# Register file report on the final layout, with the route stage's
-# extracted wires
+# Register file report on the final layout, with its extracted wires
 $(BUILD)/route/mxu.spef: $(BUILD)/route/mxu.odb
+$(BUILD)/eco/mxu.spef: $(BUILD)/eco/mxu.odb
 
 .PHONY: regfile
 regfile: $(BUILD)/regfile/regfile.rpt
 
-$(BUILD)/regfile/regfile.rpt: $(BUILD)/final/mxu.odb $(BUILD)/route/mxu.spef flow/regfile_report.tcl
+$(BUILD)/regfile/regfile.rpt: $(BUILD)/final/mxu.odb $(BUILD)/eco/mxu.spef flow/regfile_report.tcl
 	@mkdir -p $(@D)
 	$(OPENROAD) flow/regfile_report.tcl 2>&1 | tee $(@D)/regfile.log
 

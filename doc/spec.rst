@@ -297,7 +297,7 @@ The outline is a rectangle whose aspect ratio is at most 1.3, set for 56%
 utilization. Utilization is standard cells and macros over the core area,
 measured at the floorplan on the netlist with its scan flops, before taps,
 buffers and the clock tree. The outline follows from the first full
-synthesis at NREG 12 and is fixed at RTL freeze.
+synthesis at NREG 12 and was fixed at RTL freeze (section 11).
 
 ============================================ ==================
 Item                                         Value
@@ -425,3 +425,23 @@ holds those 83, and the 7,013 ``clk`` flops are spread over chains 0 to 14 at
 467 or 468 each, so a full load takes 468 shift cycles, or 4.7 us at 100 MHz.
 Chains are stitched by location, so each runs through one area of the block
 and its links stay short.
+
+11 RTL freeze
+=============
+
+The RTL was frozen at commit 01d8d9e, the RTL of the first full pass through
+routing and sign-off. The outline is fixed with it, as follows.
+
+============================================ ==================
+Item                                         Value
+============================================ ==================
+Die width                                    158.76 um
+Die height                                   158.76 um
+Die area                                     25,204.7 um2
+Aspect ratio                                 1.0
+Core                                         154.44 x 154.44 um
+============================================ ==================
+
+From freeze on, an RTL change needs a reason from a report, a review or a
+failing test, and its commit names that reason. The sign-off configuration
+holds the die area as a goal, so a changed outline fails sign-off.

@@ -3,7 +3,7 @@
 # =============================================================================
 
 set input_odb  build/mxu/final/mxu.odb
-set input_spef build/mxu/route/mxu.spef
+set input_spef build/mxu/eco/mxu.spef
 set grt_log    build/mxu/grt/grt.log
 set out        build/mxu/regfile
 file mkdir $out
@@ -81,14 +81,19 @@ set gates    [get_pins -quiet {u_opreg/g_register*.u_gate/u_icg/ENA}]
 set a_flops  [get_cells -quiet {u_array/a_q*}]
 set b_flops  [get_cells -quiet {u_array/g_column*.b_q*}]
 set s_flops  [get_cells -quiet {u_store/*data*}]
+set s_select [get_cells -quiet {u_rowpath/a_store_select*}]
 set fill     [get_cells -quiet {u_fill/*}]
 set move     [get_cells -quiet {u_rowpath/* u_bank*/u_ram}]
 foreach {name collection} [list storage $storage gates $gates "A flops" $a_flops "B flops" $b_flops \
-                             "store flops" $s_flops "fill cells" $fill "row path cells" $move] {
+                             "store flops" $s_flops "store selects" $s_select "fill cells" $fill "row path cells" $move] {
   if {[llength $collection] == 0} {
     error "no $name found in $input_odb"
   }
 }
+
+# A read port is every path into its destination registers, selects
+# included. The store queue also takes bank rows, so its read port starts
+# at the registers and the store selects.
 
 # Worst slack of the paths given, or an error when there are none
 proc worst_slack {corner delay args} {
@@ -101,9 +106,9 @@ proc worst_slack {corner delay args} {
 }
 
 set ports [list \
-  "read A (to the array's A register)"     [list -from $storage -to $a_flops] \
-  "read B (to the array's B registers)"    [list -from $storage -to $b_flops] \
-  "read store (to the store queue)"        [list -from $storage -to $s_flops] \
+  "read A (to the array's A register)"     [list -to $a_flops] \
+  "read B (to the array's B registers)"    [list -to $b_flops] \
+  "read store (to the store queue)"        [list -from [concat $storage $s_select] -to $s_flops] \
   "write fill (from the fill queue)"       [list -from $fill -to $storage] \
   "write move (from the row path)"         [list -from $move -to $storage] \
   "write enables (to the register gates)"  [list -to $gates]]

@@ -28,6 +28,7 @@ Run      Stage        Setup WNS Setup TNS Hold WNS  Overflow  DRC     Cells     
 85ec29a  clock tree   +5.2 ps   0.0 ps    +3.9 ps   n/a       n/a     54,030    r03
 85ec29a  global route +3.1 ps   0.0 ps    +2.5 ps   0         n/a               r03
 85ec29a  detail route                                         0                 r03, lost at filler
+85ec29a  extracted    -103.3 ps -1636 ps  -8.9 ps   n/a       0                 r05, at sign-off
 c0e40c5  clock tree   +5.1 ps   0.0 ps    +3.9 ps   n/a       n/a     57,890    7,830 with tree, r04
 ======== ============ ========= ========= ========= ========= ======= ========= =====================
 
@@ -42,4 +43,6 @@ The runs that decided something have a record of their own.
 * ``r03_backend.rst``: the first clock tree and routing, on the placement
   of 85ec29a.
 * ``r04_cts.rst``: the clock tree of the current RTL.
+* ``r05_extracted.rst``: the first extracted timing and layout checks, on
+  the placement of 85ec29a, and the wire estimate that followed.
 * ``cells.rst``: cells, flops and area by unit at each synthesis.

@@ -98,3 +98,11 @@ output_ns = [0.0, 0.445]
 name    = "*"
 driver  = "BUFx4_ASAP7_75t_L"
 load_ff = 4
+
+# ------------------------------------------------------------------------------
+# Outline, fixed at RTL freeze: 158.76 x 158.76 um
+# ------------------------------------------------------------------------------
+[[goal]]
+figure = "die_area_um2"
+min    = 25204.7
+max    = 25204.8

@@ -1,0 +1,241 @@
+# =============================================================================
+# eco.tcl  Timing repair on the routed layout's extracted wires
+# =============================================================================
+
+# INPUT_ODB and INPUT_SPEF read copies while the route stage is being redone
+set input_odb  build/mxu/route/mxu.odb
+set input_spef build/mxu/route/mxu.spef
+if {[info exists ::env(INPUT_ODB)]} {
+  set input_odb  $::env(INPUT_ODB)
+  set input_spef $::env(INPUT_SPEF)
+}
+set stage_start [clock seconds]
+
+read_db $input_odb
+source flow/setup.tcl
+set ::clock_tree_built 1
+read_sdc flow/mxu_flow.sdc
+set_propagated_clock [all_clocks]
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* SDFL* ICG* DHL* DLL*}
+set_dont_use {SDFH*_ASAP7_75t_R SDFH*_ASAP7_75t_SL}
+
+source flow/backend.tcl
+set_backend_rc
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+set block   [ord::get_db_block]
+set out     build/mxu/eco
+set reports $out/reports
+file mkdir $reports
+set summary [open $reports/summary.txt w]
+
+proc step_time {name} {
+  puts [format "eco: %-28s at %5d s" $name [expr {[clock seconds] - $::stage_start}]]
+}
+
+proc read_extracted {spef} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Slew and capacitance misses over both corners. Neither Liberty nor the
+# SDC limits fanout.
+proc electrical_misses {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
+# Each net's pins with their instances' masters and places. A net whose
+# entry changes in the repair loses its wires and is routed again.
+proc net_signatures {} {
+  set signatures {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# =============================================================================
+# Extracted timing before repair
+# =============================================================================
+
+read_extracted $input_spef
+foreach corner {slow fast} {
+  puts $summary "routed, extracted:     [corner_summary $corner]"
+  puts "eco: routed, extracted: [corner_summary $corner]"
+}
+set misses [electrical_misses]
+puts $summary "routed, extracted:     $misses slew and capacitance misses"
+
+set clean [expr {[setup_slack slow] >= 0 && [setup_slack fast] >= 0 &&
+                 [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] min]] >= 0 &&
+                 [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]] >= 0 &&
+                 $misses == 0}]
+
+# A clean layout is written unchanged
+if {$clean} {
+  puts $summary "no repair needed"
+  close $summary
+  write_db $out/mxu.odb
+  file copy -force $input_spef $out/mxu.spef
+  step_time "written unchanged"
+  exit
+}
+
+# =============================================================================
+# Repair
+# =============================================================================
+
+set before  [net_signatures]
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100 -setup_margin 3
+repair_timing -hold -hold_margin 3
+step_time "repaired"
+
+# Only new and resized cells move in legalization. They keep a site clear
+# on each side, because a cell that abuts a routed one can leave one of its
+# pins with no access point (DRT-1231) in the detailed route that follows.
+set locked  {}
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    dpl::set_padding_inst $inst 1 1
+    lappend changed $inst
+  }
+}
+join_regions
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach inst $changed {
+  dpl::set_padding_inst $inst 0 0
+}
+puts $summary "repair added or resized [llength $changed] cells"
+puts "eco: repair added or resized [llength $changed] cells"
+
+# Wires of every net whose pins changed or moved are destroyed and routed
+# again
+set after   [net_signatures]
+set touched 0
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    set net  [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr touched
+  }
+}
+puts $summary "repair touched $touched nets"
+puts "eco: repair touched $touched nets"
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+step_time "globally routed"
+
+write_db $out/repaired.odb
+
+# =============================================================================
+# Detailed route and fill
+# =============================================================================
+
+# An ECO's detailed route can stop with DRT-1231 on a pin of an untouched
+# net, whose access point the first route used. That net's wires are
+# destroyed and the route is run again, at most three times.
+set attempt 0
+while {[catch {tee -variable route_log {detailed_route \
+                 -output_drc           $reports/drc.rpt \
+                 -drc_report_iter_step 10 \
+                 -verbose              1}} message]} {
+  set nets {}
+  foreach {-> pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
+    set iterm [$block findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  incr attempt
+  if {[llength $nets] == 0 || $attempt > 3} {
+    error "detailed route: $message"
+  }
+  foreach net [lsort -unique $nets] {
+    puts "eco: DRT-1231 on [$net getName], its wires are routed again"
+    puts $summary "DRT-1231 on [$net getName], its wires routed again"
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+step_time "detailed routed"
+
+set markers 0
+set channel [open $reports/drc.rpt]
+while {[gets $channel line] >= 0} {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr markers
+  }
+}
+close $channel
+puts $summary "detailed route: $markers DRC markers"
+puts "eco: detailed route left $markers DRC markers"
+
+filler_placement {
+  FILLER_ASAP7_75t_L  FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_R  FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
+global_connect
+check_placement -verbose
+
+if {![design_is_routed]} {
+  error "the design has unrouted nets"
+}
+write_db $out/mxu.odb
+step_time "written"
+
+# =============================================================================
+# Timing on extracted wires
+# =============================================================================
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/mxu.spef
+read_extracted $out/mxu.spef
+foreach corner {slow fast} {
+  puts $summary "after repair, extracted: [corner_summary $corner]"
+  puts "eco: after repair, extracted: [corner_summary $corner]"
+}
+puts $summary "after repair, extracted: [electrical_misses] slew and capacitance misses"
+file mkdir $reports/extracted
+timing_reports $reports/extracted
+clock_summary $summary
+cell_summary $summary
+close $summary
+step_time "done"
+
+if {$markers > 0} {
+  error "detailed route left $markers DRC markers, see $reports/drc.rpt"
+}
