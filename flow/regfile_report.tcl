@@ -2,8 +2,12 @@
 # regfile_report.tcl  Area, port slack and overflow of the register file
 # =============================================================================
 
+# INPUT_SPEF reads the wires of another stage's extraction
 set input_odb  build/mxu/final/mxu.odb
 set input_spef build/mxu/eco/mxu.spef
+if {[info exists ::env(INPUT_SPEF)]} {
+  set input_spef $::env(INPUT_SPEF)
+}
 set grt_log    build/mxu/grt/grt.log
 set out        build/mxu/regfile
 file mkdir $out

@@ -67,17 +67,61 @@ and closed. Three problems remained on the extracted wires.
 
 ::
 
-  1    2.41   33.11   30.16  213.35 ^ u_opreg/g_register[5].u_gate/u_icg/GCLK (ICGx1_ASAP7_75t_L)
   4    9.15   26.68   83.61  183.19 ^ clkbuf_leaf_9_clk/Y (BUFx8_ASAP7_75t_L)
+  1    2.41   33.11   30.16  213.35 ^ u_opreg/g_register[5].u_gate/u_icg/GCLK (ICGx1_ASAP7_75t_L)
 
-4 ECO
-=====
+4 Sign-off
+==========
 
-ECO
+The final stage streamed the GDS from this routed database, and the full
+sign-off ran on it (``signoff run signoff/mxu.toml``, signoff 1.6d, 49
+minutes on 2 cores beside other runs). 26 checks passed, and slack,
+electrical and record failed. The figures were then written to
+``runs/signoff.csv`` by a run with ``--record``.
+
+::
+
+  FAIL  electrical   fail slew/func/SS: 588 pins over; worst u_opreg/g_register[11].value_q[125]$_DFF_P_/SE 0.5061 ns (at most 0.32)
+  FAIL  slack        fail hold/func/FF: -0.005 ns (at least 0), u_sched/row_trk[1]$_DFF_P_/QN to u_rowpath/m_trk[1]$_DFF_P_/D; 12 of 15281 endpoints miss
+  PASS  ir           drop/VDD 0.58871 % (at most 3), 4.12 mV; drop/VSS 0.73443 % (at most 3), 5.14 mV
+  PASS  drc, lvs, routing, grid, placement, macros, equiv, rtl, crossings, gatesim, bench, coverage, mutants, power, clocks, sdc
+  figures: setup_slack_ns=0.000108 hold_slack_ns=-0.005 power_mw=39.305 cell_area_um2=8053.2 wire_length_um=6.7209e+05
+
+Both misses stand in ``signoff/pending``. The own checks on the final
+database passed: scan flush (16 chains, 7,096 flops, 0 wrong bits), SLVT
+0.10% of 60,078 cells, and the clock check (insertion 360.1 ps at SS,
+register skew 91.0 ps, worst tree slew 102.3 ps).
+
+5 ECO, run r07
+==============
+
+``flow/eco.tcl`` read the routed database with its extracted wires. Repair
+buffered the 66 nets over the slew limit (58 buffers, 9 resized cells),
+resized one setup endpoint and added 156 hold buffers, touching 444 nets.
+Its detailed route then stopped three times with DRT-1231 on pins of nets
+that repair had not touched.
+
+::
+
+  [ERROR DRT-1231] Pin u_opreg/g_register\[1\].value_q\[69\]$_DFF_P_/SE does not have access point
+  [ERROR DRT-1231] Pin u_store/g_entry\[0\].data_q\[194\]$_DFF_P_/D does not have access point
+
+A site of padding on each new cell and a fresh pin access did not prevent
+it. The stage now destroys the named net's wires and routes again, which
+cleared each named pin, but each attempt costs about 20 minutes at 25 GB
+and another pin failed. The run was stopped to leave room for the
+sign-off record, so no ECO database exists yet.
 
 5 Not done
 ==========
 
+The ECO's detailed route has not finished. Destroying every signal wire
+and routing again from the guides is the other way through DRT-1231, at
+the cost of a full detailed route (about 90 minutes here).
+
 The clock gates of the register file are not yet placed at their
 registers, and the branch that feeds them has no non-default rule. Both
-are the next change to the tree, since they cost about 40 ps of skew.
+are the next change to the tree, since they cost about 40 ps of skew and
+the hold misses above sit behind that skew.
+
+The register file report stopped before its port slacks (doc/regfile.rst).

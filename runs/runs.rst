@@ -30,6 +30,11 @@ Run      Stage        Setup WNS Setup TNS Hold WNS  Overflow  DRC     Cells     
 85ec29a  detail route                                         0                 r03, lost at filler
 85ec29a  extracted    -103.3 ps -1636 ps  -8.9 ps   n/a       0                 r05, at sign-off
 c0e40c5  clock tree   +5.1 ps   0.0 ps    +3.9 ps   n/a       n/a     57,890    7,830 with tree, r04
+09bc8f8  clock tree   +6.3 ps   0.0 ps    +3.9 ps   n/a       n/a                       r06
+09bc8f8  global route +5.5 ps   0.0 ps    +4.0 ps   0         n/a                       r06
+09bc8f8  detail route +0.1 ps   0.0 ps    -21.4 ps  n/a       0       60,078    8,053, r06, flow's extraction
+09bc8f8  sign-off     +0.1 ps   0.0 ps    -5.0 ps   n/a       0       60,078    8,053, r06, signoff 1.6d
+ac5cee6  ECO          n/a                                     n/a                         r07, stopped at DRT-1231
 ======== ============ ========= ========= ========= ========= ======= ========= =====================
 
 2 Records
@@ -43,6 +48,8 @@ The runs that decided something have a record of their own.
 * ``r03_backend.rst``: the first clock tree and routing, on the placement
   of 85ec29a.
 * ``r04_cts.rst``: the clock tree of the current RTL.
+* ``r06_route.rst``: the routed layout of the current RTL, its sign-off
+  run and the ECO attempt (r07).
 * ``r05_extracted.rst``: the first extracted timing and layout checks, on
   the placement of 85ec29a, and the wire estimate that followed.
 * ``cells.rst``: cells, flops and area by unit at each synthesis.

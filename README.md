@@ -12,44 +12,47 @@ values in four fakeram7_64x256 banks, one accumulator row per cycle. It is
 one flat hard block, `mxu`, in ASAP7 at 0.9 GHz, placed once in each of the
 64 cores of the chip.
 
-<img src="runs/mxu_place.png" width="360" alt="Placed mxu: register file band in the north, banks in the south corners, array and row path between them">
+<img src="runs/mxu_final.png" width="360" alt="Routed mxu: register file band in the north, banks in the south corners, array and row path between them">
 
-The picture shows the placed block (run 01d8d9e): operand register file
+The picture shows the routed block (run r06): operand register file
 (green) in the north band under the L2 port flops (purple), scheduler and
 register port (red, magenta) in the north-west corner, the multiplier array
 (yellow) and row path (cyan) between the bank columns.
 
 ## Status
 
-The block is not signed off. The current RTL has been taken through the
-clock tree. The routing stages have run once, on the placement of an
-earlier RTL (run r03: no global route overflow, setup +3.1 ps and hold
-+2.5 ps after repair at global route, no DRC marker after detailed route),
-and the final database, GDS, views and the full sign-off run are still to
-come. Figures below are from the commits named in the table, and every
+The block is not signed off. The RTL is frozen at 01d8d9e, and the outline
+is fixed at 158.76 x 158.76 um. The current RTL has been routed to GDS
+(run r06): no global-route overflow, no DRC marker after detailed
+routing, and setup met on extracted wires. The full sign-off run and its
+open items are recorded in `runs/signoff.csv` and `signoff/pending`. Every
 timing figure rests on the bank's typical-only Liberty view, so it is an
 estimate.
 
+Figures are from run r06 (files of 09bc8f8, RTL of 01d8d9e) unless the table names another.
+
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Compute clock, setup at SS with 33 ps uncertainty and 5% OCV | 1111 ps, WNS >= 0 | +2.3 ps at placement, ideal clocks | 01d8d9e, `make place` |
-| Setup after the clock tree | WNS >= 0 | +5.1 ps at SS, placement estimates | c0e40c5, `make cts`, run r04 |
-| Hold at FF with 8 ps uncertainty | WNS >= 0 | +3.9 ps after the tree; +2.5 ps at global route on the earlier RTL | c0e40c5 run r04; 85ec29a run r03 |
-| Clock skew over the clk registers | none set | 34.6 ps SS, 29.4 ps FF after the tree | c0e40c5, run r04 |
+| Setup at SS, 33 ps uncertainty, 5% OCV, extracted | 1111 ps, WNS >= 0 | +0.1 ps (sign-off) | r06, 09bc8f8 |
+| Hold at FF, 8 ps uncertainty, extracted | WNS >= 0 | -5.0 ps, 12 endpoints (pending) | r06, 09bc8f8 |
+| Slew | 320 ps | 588 pins over at SS, worst 506 ps on scan_en (pending) | r06, 09bc8f8 |
+| Static IR drop per rail | at most 3% (2% for the block) | VDD 0.59%, VSS 0.73% | r06, sign-off |
+| Power, sustained workload at TT | none set | 39.3 mW | r06, sign-off |
+| Clock skew over the clk registers | none set | 85.3 ps at SS (sign-off) | r06 |
 | Issue to first row write into a bank | at most 8 cycles | 6 cycles | 01d8d9e, `make check-latency` |
-| Sustained workload | at most 9 cycles per OPA | 8.57 | 01d8d9e, `make bench` |
-| Cells | about 52,000 | 52,034 after synthesis, 52,013 placed without taps | 01d8d9e, `make place` |
+| Sustained workload | at most 9 cycles per OPA | 8.57 | r06 sign-off |
+| Cells | about 52,000 | 52,034 after synthesis, 60,078 routed | r06 |
 | Utilization at the floorplan | 56% | 55.97% | 01d8d9e, `make check-floorplan` |
-| Aspect ratio | at most 1.3 | 1.0 (158.76 um square die) | 01d8d9e |
-| Register file region density | at most 60% | 54.1% | 01d8d9e |
-| SLVT share of cells | at most 25% | 0.0% at placement | 01d8d9e |
-| Global route overflow | 0 | 0 after placement | 01d8d9e |
-| DRC markers after detailed route | 0 | 0, on the earlier RTL | 85ec29a placement, run r03 |
-| Scan chains | 16, chain 15 on cfg_clk | 16 chains of 7,096 flops shift clean | 01d8d9e, `make check-scan` |
-| Static IR drop per rail | at most 3% (2% for the block) | not yet run | |
-| Sign-off (`signoff run signoff/mxu.toml`) | SIGNOFF PASS | lock, design, bench, mutants, coverage and the early checks pass; the rest needs the routed block | 01d8d9e |
+| Aspect ratio, outline | at most 1.3, fixed at freeze | 1.0, 158.76 x 158.76 um | 01d8d9e |
+| SLVT share of cells | at most 25% | 0.10% | r06, `make check-vt` |
+| Global route overflow | 0 | 0 | r06 |
+| DRC, LVS | clean | pass | r06 sign-off |
+| Scan chains | every chain shifts clean | 16 chains, 7,096 flops, 0 wrong bits | r06, `make check-scan` |
+| Sign-off | SIGNOFF PASS | FAIL: slack and electrical (in `signoff/pending`), 26 checks pass | r06, `runs/signoff.csv` |
 
-Flat timing across a hierarchy does not apply: the block is one flat level.
+Flat timing across a hierarchy does not apply, because the block is one
+flat level. The register file report asked for by the specification is
+`doc/regfile.rst`.
 
 ## Layout of the repository
 
@@ -86,9 +89,11 @@ a line of passed and failed steps. It takes about 25 minutes on 8 threads.
 | `make synth`, `floorplan`, `pdn`, `place` | flow stages, each redone when the content of its inputs changes |
 | `make bench`, `mutants`, `coverage` | `signoff` on the testbench |
 | `make early` | `signoff --early` on the placed database |
-| `make cts`, `route`, `final`, `views` | clock tree, routing, final database with GDS, hand-off views |
+| `make cts`, `grt`, `route`, `eco`, `final` | clock tree, global route with repair, detailed route with fill, timing ECO on extracted wires, final database with GDS |
+| `make views` | hand-off views: LEF abstract, SS and FF Liberty (one corner a session, no driving cell), netlist, SPEF and SDC |
+| `make regfile` | register file report on the final layout |
 | `make check-latency`, `check-reset-x`, `check-floorplan`, `check-scan`, `check-vt`, `check-clock`, `check-faults` | own checks |
-| `make signoff` | everything to GDS and views, then `signoff` and the own checks on the final layout |
+| `make signoff` | everything to GDS, views and the register file report, then `signoff` and the own checks on the final layout |
 | `make model` | Murphi ordering models (outside CI) |
 | `make ci` | the landing checks |
 
