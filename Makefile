@@ -25,7 +25,7 @@ RTL        := $(sort $(wildcard rtl/*.sv))
 SDC        := flow/mxu_func.sdc flow/mxu_flow.sdc
 SETUP      := flow/setup.tcl
 
-.PHONY: synth scan_swap floorplan pdn place cts grt route eco final views flow FORCE
+.PHONY: synth scan_swap floorplan pdn place cts grt route eco swap final views flow FORCE
 
 synth:     $(BUILD)/synth/mxu.v
 scan_swap: $(BUILD)/scan_swap/mxu.odb
@@ -36,6 +36,7 @@ cts:       $(BUILD)/cts/mxu.odb
 grt:       $(BUILD)/grt/mxu.odb
 route:     $(BUILD)/route/mxu.odb
 eco:       $(BUILD)/eco/mxu.odb
+swap:      $(BUILD)/swap/mxu.odb
 final:     $(BUILD)/final/mxu.odb
 views:     $(BUILD)/views/mxu_slow.lib $(BUILD)/views/mxu_fast.lib
 flow:      place
@@ -62,7 +63,8 @@ $(BUILD)/cts/inputs.sha256:       $(BUILD)/place/mxu.odb flow/cts.tcl flow/backe
 $(BUILD)/grt/inputs.sha256:       $(BUILD)/cts/mxu.odb flow/grt.tcl flow/backend.tcl $(SETUP) $(SDC) FORCE ; $(stamp)
 $(BUILD)/route/inputs.sha256:     $(BUILD)/grt/mxu.odb flow/route.tcl flow/backend.tcl $(SETUP) $(SDC) FORCE ; $(stamp)
 $(BUILD)/eco/inputs.sha256:       $(BUILD)/route/mxu.odb $(BUILD)/route/mxu.spef flow/eco.tcl flow/backend.tcl $(SETUP) $(SDC) FORCE ; $(stamp)
-$(BUILD)/final/inputs.sha256:     $(BUILD)/eco/mxu.odb flow/final.tcl $(SETUP) FORCE ; $(stamp)
+$(BUILD)/swap/inputs.sha256:      $(BUILD)/eco/mxu.odb $(BUILD)/eco/mxu.spef flow/swap.tcl flow/backend.tcl $(SETUP) $(SDC) FORCE ; $(stamp)
+$(BUILD)/final/inputs.sha256:     $(BUILD)/swap/mxu.odb flow/final.tcl $(SETUP) FORCE ; $(stamp)
 $(BUILD)/views/inputs.sha256:     $(BUILD)/final/mxu.odb flow/views.tcl flow/mxu_func.sdc FORCE ; $(stamp)
 
 FORCE:
@@ -98,11 +100,12 @@ $(BUILD)/views/mxu_%.lib: $(BUILD)/views/inputs.sha256
 # Register file report on the final layout, with its extracted wires
 $(BUILD)/route/mxu.spef: $(BUILD)/route/mxu.odb
 $(BUILD)/eco/mxu.spef: $(BUILD)/eco/mxu.odb
+$(BUILD)/swap/mxu.spef: $(BUILD)/swap/mxu.odb
 
 .PHONY: regfile
 regfile: $(BUILD)/regfile/regfile.rpt
 
-$(BUILD)/regfile/regfile.rpt: $(BUILD)/final/mxu.odb $(BUILD)/eco/mxu.spef flow/regfile_report.tcl
+$(BUILD)/regfile/regfile.rpt: $(BUILD)/final/mxu.odb $(BUILD)/swap/mxu.spef flow/regfile_report.tcl
 	@mkdir -p $(@D)
 	$(OPENROAD) flow/regfile_report.tcl 2>&1 | tee $(@D)/regfile.log
 
@@ -138,9 +141,12 @@ ci:
 	bash scripts/ci.sh
 
 # The whole block from a clean checkout to GDS and views, then sign-off and
-# the own checks on the final layout
+# the own checks, which run whether sign-off passes or not; the target fails
+# when either does.
 .PHONY: signoff
 signoff: final views regfile $(BUILD)/final/mxu_final.png
-	$(SIGNOFF) --out build/signoff/mxu
-	$(MAKE) check-floorplan check-latency check-reset-x
-	$(MAKE) check-scan check-vt check-clock DB=$(BUILD)/final/mxu.odb
+	status=0; \
+	$(SIGNOFF) --out build/signoff/mxu || status=1; \
+	$(MAKE) check-floorplan check-latency check-reset-x || status=1; \
+	$(MAKE) check-scan check-vt check-clock DB=$(BUILD)/final/mxu.odb || status=1; \
+	exit $$status

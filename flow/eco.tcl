@@ -104,14 +104,14 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100 -setup_margin 3
-repair_timing -hold -hold_margin 3
+# The margins cover the change of wires in the new detailed route below
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -repair_tns 100 -setup_margin 5
+repair_timing -hold -hold_margin 8
 step_time "repaired"
 
 # Only new and resized cells move in legalization. They keep a site clear
-# on each side, because a cell that abuts a routed one can leave one of its
-# pins with no access point (DRT-1231) in the detailed route that follows.
+# on each side, which leaves room for their neighbours' pin access.
 set locked  {}
 set changed {}
 foreach inst [$block getInsts] {
@@ -137,8 +137,8 @@ foreach inst $changed {
 puts $summary "repair added or resized [llength $changed] cells"
 puts "eco: repair added or resized [llength $changed] cells"
 
-# Wires of every net whose pins changed or moved are destroyed and routed
-# again
+# Nets whose pins changed or moved are counted, and their global routes
+# redone
 set after   [net_signatures]
 set touched 0
 dict for {name pins} $after {
@@ -156,40 +156,33 @@ puts "eco: repair touched $touched nets"
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 step_time "globally routed"
 
-write_db $out/repaired.odb
-
 # =============================================================================
-# Detailed route and fill
+# Detailed route, antennas and fill
 # =============================================================================
 
-# An ECO's detailed route can stop with DRT-1231 on a pin of an untouched
-# net, whose access point the first route used. That net's wires are
-# destroyed and the route is run again, at most three times.
-set attempt 0
-while {[catch {tee -variable route_log {detailed_route \
-                 -output_drc           $reports/drc.rpt \
-                 -drc_report_iter_step 10 \
-                 -verbose              1}} message]} {
-  set nets {}
-  foreach {-> pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
-    set iterm [$block findITerm $pin]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      lappend nets [$iterm getNet]
-    }
+# Every net's wires are destroyed and the whole block is routed again on
+# its global routes. A detailed route on top of the old wires stopped
+# with DRT-1231 (a pin without access point) on pins of untouched nets,
+# up to 10 um from any new cell, once an attempt (run r07).
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
   }
-  incr attempt
-  if {[llength $nets] == 0 || $attempt > 3} {
-    error "detailed route: $message"
-  }
-  foreach net [lsort -unique $nets] {
-    puts "eco: DRT-1231 on [$net getName], its wires are routed again"
-    puts $summary "DRT-1231 on [$net getName], its wires routed again"
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
   }
 }
+puts $summary "wires of $destroyed nets destroyed for the new detailed route"
+puts "eco: wires of $destroyed nets destroyed for the new detailed route"
+write_db $out/repaired.odb
+
+detailed_route \
+  -output_drc           $reports/drc.rpt \
+  -drc_report_iter_step 10 \
+  -verbose              1
 step_time "detailed routed"
 
 set markers 0
@@ -202,6 +195,16 @@ while {[gets $channel line] >= 0} {
 close $channel
 puts $summary "detailed route: $markers DRC markers"
 puts "eco: detailed route left $markers DRC markers"
+
+# As in the route stage: the kit gives no antenna rules and no diode, so
+# the count is recorded and any violation stops the stage
+set antennas [check_antennas -report_file $reports/antennas.rpt]
+puts $summary "antenna check: $antennas violating nets"
+puts "eco: antenna check found $antennas violating nets"
+if {$antennas > 0} {
+  close $summary
+  error "$antennas nets violate antenna rules, see $reports/antennas.rpt"
+}
 
 filler_placement {
   FILLER_ASAP7_75t_L  FILLERxp5_ASAP7_75t_L

@@ -3,7 +3,7 @@
 # =============================================================================
 
 # INPUT_ODB reads a copy of the routed design while routing is being redone
-set input_odb build/mxu/eco/mxu.odb
+set input_odb build/mxu/swap/mxu.odb
 if {[info exists ::env(INPUT_ODB)]} {
   set input_odb $::env(INPUT_ODB)
 }

@@ -4,7 +4,7 @@
 
 # INPUT_SPEF reads the wires of another stage's extraction
 set input_odb  build/mxu/final/mxu.odb
-set input_spef build/mxu/eco/mxu.spef
+set input_spef build/mxu/swap/mxu.spef
 if {[info exists ::env(INPUT_SPEF)]} {
   set input_spef $::env(INPUT_SPEF)
 }
@@ -38,7 +38,8 @@ report_line ""
 # Area
 # =============================================================================
 
-# The synthesized unit is every cell named under u_opreg. The region also
+# The unit is every cell named under u_opreg: its synthesized and scanned
+# cells, and the repair buffers that took a name in it. The region also
 # holds the clock and repair buffers that the flow placed there.
 set region [$block findRegion opreg]
 if {$region eq "NULL"} {
@@ -69,7 +70,7 @@ foreach inst [$block getInsts] {
 set box_area [expr {([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin]) / double($dbu * $dbu)}]
 
 report_line "area"
-report_line [format "  %-34s %8d cells %10.1f um2" "u_opreg, synthesized and scanned" $unit_cells $unit_area]
+report_line [format "  %-34s %8d cells %10.1f um2" "cells named under u_opreg" $unit_cells $unit_area]
 report_line [format "  %-34s %8d cells" "specification's estimate" 17000]
 report_line [format "  %-34s %8d cells %10.1f um2" "region opreg, with buffers" $region_cells $region_area]
 report_line [format "  %-34s %8s       %10.1f um2, %.1f%% filled" "region opreg outline" "" $box_area \
@@ -85,7 +86,7 @@ set gates    [get_pins -quiet {u_opreg/g_register*.u_gate/u_icg/ENA}]
 set a_flops  [get_cells -quiet {u_array/a_q*}]
 set b_flops  [get_cells -quiet {u_array/g_column*.b_q*}]
 set s_flops  [get_cells -quiet {u_store/*data*}]
-set s_select [get_cells -quiet {u_rowpath/a_store_select*}]
+set s_select [get_cells -quiet {u_rowpath/*store_select*}]
 set fill     [get_cells -quiet {u_fill/*}]
 set move     [get_cells -quiet {u_rowpath/* u_bank*/u_ram}]
 foreach {name collection} [list storage $storage gates $gates "A flops" $a_flops "B flops" $b_flops \
