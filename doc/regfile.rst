@@ -23,29 +23,48 @@ and timing risk.
 =========
 
 The figures below come from ``make regfile`` (``flow/regfile_report.tcl``)
-on the final layout of run r06 (commit ac5cee6), read with the wires
-extracted from that layout.
+on the final layout of run r08 (files of commit 65d1ea6), read with the
+wires extracted from that layout by the flow (sign-off extracts its own).
 
 The area is compared with the specification's estimate in the table below.
+The first row counts every cell whose name lies under ``u_opreg``, which
+includes the repair buffers that took a name there.
 
 ===================================== ========== ============
 Item                                  Cells      Area (um2)
 ===================================== ========== ============
-u_opreg, synthesized and scanned      19,700     2,729.6
+Cells named under u_opreg             19,846     2,747.4
 Specification's estimate              17,000
-Region opreg, with tree and repair    22,436     2,990.8
+Region opreg, with tree and repair    23,330     3,065.5
 Region opreg outline                             4,742.6
 ===================================== ========== ============
 
-The unit holds 16% more cells than estimated, and the region is 63.1%
-filled on the routed layout. The global route of run r06 left no overflow
-anywhere in the block, and so none in the region (the last pass reads 0 /
-0 / 0 on M2 to M7). The congestion map (``runs/mxu_congestion.png``) shows
-the region as the most crowded part of the block.
+The unit holds 17% more cells than estimated, and the region is 64.6%
+filled on the routed layout. The global route (run r06, the last one run)
+left no overflow anywhere in the block, and so none in the region (the
+last pass reads 0 / 0 / 0 on M2 to M7). The congestion map
+(``runs/mxu_congestion.png``) shows the region as the most crowded part of
+the block.
 
-The port slacks are not yet given. The report stopped after the area,
-because its pattern for the store select registers
-(``u_rowpath/a_store_select*``) matched nothing in the final netlist. The
-block's worst slacks over all paths on the same layout are +0.1 ps of setup
-at SS and -5.0 ps of hold at FF (sign-off run of r06), and no setup path
-of the register file misses.
+The worst slack of each port, in functional mode on extracted wires, is in
+the table below (ps). A read port is every path into its destination
+registers; the store read port starts at the registers and the store
+selects.
+
+======================================= ========= ======== ========= ========
+Port                                    Setup SS  Hold SS  Setup FF  Hold FF
+======================================= ========= ======== ========= ========
+Read A (to the array's A register)      88.4      33.6     495.0     11.4
+Read B (to the array's B registers)     175.2     25.9     505.0     7.5
+Read store (to the store queue)         141.2     31.3     540.5     12.4
+Write fill (from the fill queue)        536.2     36.0     737.1     8.9
+Write move (from the row path)          103.8     70.6     474.4     19.2
+Write enables (to the register gates)   73.3      318.2    477.4     161.2
+======================================= ========= ======== ========= ========
+
+Every port meets setup and hold. The tightest is the write enable into the
+register clock gates (73.3 ps at SS), then read A (88.4 ps). The region's
+open item is slew: the sign-off run of r08 found 178 pins over the 320 ps
+limit at SS, the worst on the register file's SE pins (793 ps), on nets
+that the ECO's repair split with buffers placed below the region (see
+``signoff/pending`` and the record of run r08).

@@ -35,6 +35,9 @@ c0e40c5  clock tree   +5.1 ps   0.0 ps    +3.9 ps   n/a       n/a     57,890    
 09bc8f8  detail route +0.1 ps   0.0 ps    -21.4 ps  n/a       0       60,078    8,053, r06, flow's extraction
 09bc8f8  sign-off     +0.1 ps   0.0 ps    -5.0 ps   n/a       0       60,078    8,053, r06, signoff 1.6d
 ac5cee6  ECO          n/a                                     n/a                         r07, stopped at DRT-1231
+65d1ea6  ECO          +0.5 ps   0.0 ps    +3.3 ps   n/a       0       61,672    8,183, r08, flow's extraction
+65d1ea6  swaps        +15.4 ps  0.0 ps    +3.3 ps   n/a       0       61,672    8,183, r08, 8 flavour swaps
+65d1ea6  sign-off     +15.0 ps  0.0 ps    +3.3 ps   n/a       0       61,672    8,183, r08, signoff 1.6d
 ======== ============ ========= ========= ========= ========= ======= ========= =====================
 
 2 Records
@@ -50,6 +53,8 @@ The runs that decided something have a record of their own.
 * ``r04_cts.rst``: the clock tree of the current RTL.
 * ``r06_route.rst``: the routed layout of the current RTL, its sign-off
   run and the ECO attempt (r07).
+* ``r08_eco.rst``: the ECO with a full new route, the flavour swap stage
+  and the sign-off run of the final layout.
 * ``r05_extracted.rst``: the first extracted timing and layout checks, on
   the placement of 85ec29a, and the wire estimate that followed.
 * ``cells.rst``: cells, flops and area by unit at each synthesis.

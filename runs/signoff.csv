@@ -1,15 +1,15 @@
 name,figure,value
 mxu,bench_cpi,8.57
-mxu,cell_area_um2,8053.18
+mxu,cell_area_um2,8183.13
 mxu,core_area_um2,23851.7
 mxu,die_area_um2,25204.7
 mxu,excepted_endpoints,808
 mxu,exceptions,26
-mxu,hold_slack_ns,-0.005
+mxu,hold_slack_ns,0.003275
 mxu,max_delays_ns,1.111
 mxu,period_ns,1.111
-mxu,power_mw,39.3051
-mxu,setup_slack_ns,0.000108
+mxu,power_mw,39.3606
+mxu,setup_slack_ns,0.015018
 mxu,synth_cells,52034
 mxu,timed_endpoints,31264
-mxu,wire_length_um,672091
+mxu,wire_length_um,680078

@@ -12,43 +12,45 @@ values in four fakeram7_64x256 banks, one accumulator row per cycle. It is
 one flat hard block, `mxu`, in ASAP7 at 0.9 GHz, placed once in each of the
 64 cores of the chip.
 
-<img src="runs/mxu_final.png" width="360" alt="Routed mxu: register file band in the north, banks in the south corners, array and row path between them">
+<img src="runs/mxu_final.png" width="360" alt="Routed mxu, wires coloured by layer">
 
-The picture shows the routed block (run r06): operand register file
-(green) in the north band under the L2 port flops (purple), scheduler and
-register port (red, magenta) in the north-west corner, the multiplier array
-(yellow) and row path (cyan) between the bank columns.
+The picture shows the routed block of run r08, wires coloured by layer.
+The empty rectangles in the south-west and south-east are the four banks;
+the densest field, in the north, is the operand register file band with
+its read buses.
 
 ## Status
 
-The block is not signed off. The RTL is frozen at 01d8d9e, and the outline
-is fixed at 158.76 x 158.76 um. The current RTL has been routed to GDS
-(run r06): no global-route overflow, no DRC marker after detailed
-routing, and setup met on extracted wires. The full sign-off run and its
-open items are recorded in `runs/signoff.csv` and `signoff/pending`. Every
-timing figure rests on the bank's typical-only Liberty view, so it is an
-estimate.
+The block is not signed off: sign-off reads OPEN, with one open item,
+slew (`signoff/pending`). The RTL is frozen at 01d8d9e, and the outline is
+fixed at 158.76 x 158.76 um. `make signoff` builds the current RTL from a
+clean checkout to GDS (run r08): no global-route overflow, no DRC marker
+after detailed routing, setup and hold met on sign-off's extracted wires,
+and 28 sign-off checks passing. Every timing figure rests on the bank's
+typical-only Liberty view, so it is an estimate.
 
-Figures are from run r06 (files of 09bc8f8, RTL of 01d8d9e) unless the table names another.
+Figures are from run r08 (files of 65d1ea6, RTL of 01d8d9e) unless the table names another.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 33 ps uncertainty, 5% OCV, extracted | 1111 ps, WNS >= 0 | +0.1 ps (sign-off) | r06, 09bc8f8 |
-| Hold at FF, 8 ps uncertainty, extracted | WNS >= 0 | -5.0 ps, 12 endpoints (pending) | r06, 09bc8f8 |
-| Slew | 320 ps | 588 pins over at SS, worst 506 ps on scan_en (pending) | r06, 09bc8f8 |
-| Static IR drop per rail | at most 3% (2% for the block) | VDD 0.59%, VSS 0.73% | r06, sign-off |
-| Power, sustained workload at TT | none set | 39.3 mW | r06, sign-off |
-| Clock skew over the clk registers | none set | 85.3 ps at SS (sign-off) | r06 |
+| Setup at SS, 33 ps uncertainty, 5% OCV, extracted | 1111 ps, WNS >= 0 | +15.0 ps (sign-off) | r08, 65d1ea6 |
+| Hold at FF, 8 ps uncertainty, extracted | WNS >= 0 | +3.3 ps (sign-off) | r08, 65d1ea6 |
+| Slew | 320 ps | 178 pins over at SS, worst 793 ps on register file SE pins (pending) | r08, 65d1ea6 |
+| Static IR drop per rail | at most 3% (2% for the block) | VDD 0.59%, VSS 0.73% | r08, sign-off |
+| Power, sustained workload at TT | none set | 39.4 mW | r08, sign-off |
+| Clock skew over the clk registers | none set | 83.8 ps at SS (sign-off) | r08 |
+| Port skew, clk | 55.6 ps | 42.5 ps at SS | r08, sign-off |
+| Clock insertion delay, clk | 600 ps | 358.8 ps at SS | r08, `make check-clock` |
 | Issue to first row write into a bank | at most 8 cycles | 6 cycles | 01d8d9e, `make check-latency` |
-| Sustained workload | at most 9 cycles per OPA | 8.57 | r06 sign-off |
-| Cells | about 52,000 | 52,034 after synthesis, 60,078 routed | r06 |
+| Sustained workload | at most 9 cycles per OPA | 8.57 | r08 sign-off |
+| Cells | about 52,000 | 52,034 after synthesis, 61,672 routed | r08 |
 | Utilization at the floorplan | 56% | 55.97% | 01d8d9e, `make check-floorplan` |
 | Aspect ratio, outline | at most 1.3, fixed at freeze | 1.0, 158.76 x 158.76 um | 01d8d9e |
-| SLVT share of cells | at most 25% | 0.10% | r06, `make check-vt` |
-| Global route overflow | 0 | 0 | r06 |
-| DRC, LVS | clean | pass | r06 sign-off |
-| Scan chains | every chain shifts clean | 16 chains, 7,096 flops, 0 wrong bits | r06, `make check-scan` |
-| Sign-off | SIGNOFF PASS | FAIL: slack and electrical (in `signoff/pending`), 26 checks pass | r06, `runs/signoff.csv` |
+| SLVT share of cells | at most 25% | 0.17% | r08, `make check-vt` |
+| Global route overflow | 0 | 0 | r06 (the last full global route; the ECO's incremental one reports no overflow figure) |
+| DRC, LVS | clean | pass | r08 sign-off |
+| Scan chains | every chain shifts clean | 16 chains, 7,096 flops, 0 wrong bits | r08, `make check-scan` |
+| Sign-off | SIGNOFF PASS | OPEN: electrical (slew, in `signoff/pending`), 28 checks pass | r08, `runs/signoff.csv` |
 
 Flat timing across a hierarchy does not apply, because the block is one
 flat level. The register file report asked for by the specification is
@@ -89,11 +91,11 @@ a line of passed and failed steps. It takes about 25 minutes on 8 threads.
 | `make synth`, `floorplan`, `pdn`, `place` | flow stages, each redone when the content of its inputs changes |
 | `make bench`, `mutants`, `coverage` | `signoff` on the testbench |
 | `make early` | `signoff --early` on the placed database |
-| `make cts`, `grt`, `route`, `eco`, `final` | clock tree, global route with repair, detailed route with fill, timing ECO on extracted wires, final database with GDS |
+| `make cts`, `grt`, `route`, `eco`, `swap`, `final` | clock tree, global route with repair, detailed route with fill, ECO on extracted wires with a new detailed route, flavour swaps for setup with no wire change, final database with GDS |
 | `make views` | hand-off views: LEF abstract, SS and FF Liberty (one corner a session, no driving cell), netlist, SPEF and SDC |
 | `make regfile` | register file report on the final layout |
 | `make check-latency`, `check-reset-x`, `check-floorplan`, `check-scan`, `check-vt`, `check-clock`, `check-faults` | own checks |
-| `make signoff` | everything to GDS, views and the register file report, then `signoff` and the own checks on the final layout |
+| `make signoff` | everything to GDS, views and the register file report, then `signoff` and the own checks on the final layout (about 5 hours on 8 threads from a clean checkout in run r08, most of it the detailed route, 91 minutes at 26 GB, and the ECO with its new route, 127 minutes at 28 GB) |
 | `make model` | Murphi ordering models (outside CI) |
 | `make ci` | the landing checks |
 
