@@ -58,7 +58,7 @@ $(BUILD)/synth/inputs.sha256:     $(RTL) flow/config.mk FORCE ; $(stamp)
 $(BUILD)/scan_swap/inputs.sha256: $(BUILD)/synth/mxu.v flow/scan_swap.tcl $(SETUP) FORCE ; $(stamp)
 $(BUILD)/floorplan/inputs.sha256: $(BUILD)/scan_swap/mxu.odb flow/floorplan.tcl flow/outline.tcl FORCE ; $(stamp)
 $(BUILD)/pdn/inputs.sha256:       $(BUILD)/floorplan/mxu.odb flow/pdn.tcl FORCE ; $(stamp)
-$(BUILD)/place/inputs.sha256:     $(BUILD)/pdn/mxu.odb flow/place.tcl flow/scan_stitch.tcl $(SETUP) $(SDC) FORCE ; $(stamp)
+$(BUILD)/place/inputs.sha256:     $(BUILD)/pdn/mxu.odb flow/place.tcl flow/scan_stitch.tcl flow/clock_gates.tcl flow/spares.tcl flow/scan_enable.tcl flow/backend.tcl $(SETUP) $(SDC) FORCE ; $(stamp)
 $(BUILD)/cts/inputs.sha256:       $(BUILD)/place/mxu.odb flow/cts.tcl flow/backend.tcl $(SETUP) $(SDC) FORCE ; $(stamp)
 $(BUILD)/grt/inputs.sha256:       $(BUILD)/cts/mxu.odb flow/grt.tcl flow/backend.tcl $(SETUP) $(SDC) FORCE ; $(stamp)
 $(BUILD)/route/inputs.sha256:     $(BUILD)/grt/mxu.odb flow/route.tcl flow/backend.tcl $(SETUP) $(SDC) FORCE ; $(stamp)
@@ -118,7 +118,7 @@ include scripts/checks.mk
 
 SIGNOFF := signoff run signoff/mxu.toml -j $(THREADS)
 
-.PHONY: bench bench-ci mutants coverage early ci
+.PHONY: bench bench-ci mutants coverage early ci prove-row-zero
 
 bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff-bench
@@ -128,6 +128,11 @@ mutants:
 
 coverage:
 	$(SIGNOFF) --only coverage --out build/signoff-coverage
+
+# Equivalence of mutant survivor 111 (ZERO flag on OPA rows), about 6
+# minutes, outside CI
+prove-row-zero:
+	bash tests/formal/row_zero/row_zero_proof.sh rtl $(CURDIR)/build/formal/row_zero
 
 # Landing set: the bench with its mutants and, from RTL freeze, coverage
 bench-ci:
@@ -149,4 +154,5 @@ signoff: final views regfile $(BUILD)/final/mxu_final.png
 	$(SIGNOFF) --out build/signoff/mxu || status=1; \
 	$(MAKE) check-floorplan check-latency check-reset-x || status=1; \
 	$(MAKE) check-scan check-vt check-clock DB=$(BUILD)/final/mxu.odb || status=1; \
+	$(MAKE) check-scan-enable || status=1; \
 	exit $$status

@@ -344,3 +344,65 @@ idle once both have ended.
   by order alone.
 * cpl_valid must be taken in every cycle.
 * scan_en must be 0 in functional mode.
+
+9 Scan
+======
+
+scan_en at 1 puts the block in shift. Every scan flop then takes its SI input,
+every clock gate is open, and both clocks run at 100 MHz. The chains and the
+budgets of the scan ports in shift are given in the Andesite-MXU
+Specification, sections 5.4 and 10.4. The capture edges of a test are given
+with scan_en at 0.
+
+9.1 Changing scan_en
+--------------------
+
+scan_en reaches the SE pin of every scan flop and clock gate through a buffer
+tree that is not balanced with the clocks, so a change of scan_en is timed
+against the clock edges on both sides of it. After the last
+shift edge the tester must hold scan_en at 1 for at least the hold time below,
+and scan_en must be at 0 for at least the setup time below before the capture
+edge. The same times apply to the change back to shift, after the capture
+edge and before the first shift edge. Times count at the block's pins, from
+the edge at clk or cfg_clk to the change at scan_en.
+
+The tester must meet the following times.
+
+========================================== =========
+Requirement                                Time
+========================================== =========
+scan_en stable before a capture edge       3.5 ns
+scan_en stable after a shift edge          0.5 ns
+========================================== =========
+
+At least 4.0 ns must therefore pass between the last shift edge and the
+capture edge, which one shift period allows. A capture edge one functional
+period (1111 ps) after the last shift edge is not supported.
+
+The times are derived from the final database of run r08, with the wires
+extracted after its ECO, timed one corner at a time with scan_en's input
+delay counted from the mean clock arrival. Before the capture edge, the
+figure is the slowest path from scan_en to an SE pin, plus the pin's setup
+time and the setup uncertainty, less the capture clock latency at the pin.
+After the shift edge, it is the clock latency at the pin plus its hold time
+and the hold uncertainty, less the fastest path from scan_en. Each figure is
+the worst over the SE pins on that clock, and a negative figure means that
+scan_en may change before the edge.
+
+The table gives the figures of run r08.
+
+====================================== ======== ========== ==========
+Figure                                 Clock    SS         FF
+====================================== ======== ========== ==========
+scan_en stable before the capture edge clk      2706 ps    1790 ps
+scan_en stable before the capture edge cfg_clk  1511 ps    964 ps
+scan_en stable after the shift edge    clk      247 ps     152 ps
+scan_en stable after the shift edge    cfg_clk  -1046 ps   -639 ps
+====================================== ======== ========== ==========
+
+The slowest path from scan_en takes 2.88 ns at SS, to SE pins in the operand
+register file and the store queue. The requirement adds 20% to the largest
+figure and rounds up to the next 0.5 ns. The margin is kept because the scan
+enable tree of run r08 has 76 SE pins at SS (83 at FF) over the 320 ps slew
+limit, and its repair will move these figures. They are measured again on
+the signed-off layout.

@@ -369,12 +369,32 @@ strap pitch assumed. Each bank adds 3.5 mW at full rate.
 ============
 
 The ``clk`` tree is built from the west ``clk`` pin over the register file,
-array and row path. The bank clock pins are tapped from a higher level of the
-tree, so the banks are clocked slightly ahead of the flops that drive their
-inputs. That covers the 50 ps hold at the bank inputs and gives the read path
-more time, and it costs setup on the write-data and address paths into the
-banks, which have over 400 ps to spare. The ``cfg_clk`` tree is small and
-lies in the north-west corner.
+array and row path. A buffer beside the pin drives the trunk, so the
+insertion delay does not depend on the driver outside.
+
+Each clock enable of the RTL has one clock gate, which can drive up to 259
+registers across a whole region. Before the tree is built, a gate whose
+registers spread over more than 36 um, or which drives more than 128
+registers, is cloned: its registers are split by place into parts, and each
+part gets a copy of the gate with the same clock, enable and test enable,
+placed at the middle of its registers. The twelve register-file gates become
+48 parts of 64 registers each, so no gated branch crosses the region.
+
+The nets above the gates and the register leaves use a non-default rule of
+twice the width and twice the spacing on M4 to M7. Gate groups whose
+registers are clocked more than 15 ps ahead of the median get delay buffers
+on their clock input.
+
+The skew budget over the ``clk`` registers is 40 ps at the slow corner, and
+the insertion delay budget is 400 ps. Both are measured on the final layout
+by ``make check-clock``.
+
+The bank clock pins are tapped from a higher level of the tree, so the banks
+are clocked slightly ahead of the flops that drive their inputs. That covers
+the 50 ps hold at the bank inputs and gives the read path more time, and it
+costs setup on the write-data and address paths into the banks, which have
+over 400 ps to spare. The ``cfg_clk`` tree is small and lies in the
+north-west corner.
 
 10 Budgets
 ==========
@@ -423,8 +443,13 @@ block's figure contains no part of the core grid's drop.
 At NREG 12 the design holds 7,096 flops, 83 of them on ``cfg_clk``. Chain 15
 holds those 83, and the 7,013 ``clk`` flops are spread over chains 0 to 14 at
 467 or 468 each, so a full load takes 468 shift cycles, or 4.7 us at 100 MHz.
-Chains are stitched by location, so each runs through one area of the block
-and its links stay short.
+The ``clk`` flops are grouped by the net on their clock pin, which is one
+clock gate part or the ungated clock. Groups follow each other in eight
+columns across the block, each group's flops in a loop through its own area,
+and the sequence is cut into 15 equal chains. Most shift paths from QN to SI
+then stay under one gate part, where the tree adds little skew, and need no
+hold buffer. Chain ends no longer lie next to the scan pins, so the scan
+ports' nets cross the block once each.
 
 11 RTL freeze
 =============

@@ -7,27 +7,166 @@
 # =============================================================================
 
 # The unit regions are fences, and cells that belong to no group are pushed
-# out of them by the legalizer. Tree and repair buffers join the region that
-# they were put in.
-proc join_regions {} {
-  set block [ord::get_db_block]
-  set core  [$block getCoreArea]
+# out of them by the legalizer. A buffer or inverter that repair added
+# (named by the resizer, inside or outside a unit's hierarchy) joins the
+# region that holds most of its loads. Other cells outside the unit
+# hierarchy, clock tree cells and port buffers join the region they were put
+# in, so the root buffer, the bank taps and the buffers at the pins stay
+# where they were placed, and so do gates cloned by repair.
+proc region_of_box {block x y} {
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - 1)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - 1)}]
   foreach region [$block getRegions] {
-    set box   [lindex [$region getBoundaries] 0]
-    set group [lindex [$region getGroups] 0]
-    set count 0
-    foreach inst [$block getInsts] {
-      if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
-      lassign [$inst getLocation] x y
-      set x [expr {min(max($x, [$core xMin]), [$core xMax] - 1)}]
-      set y [expr {min(max($y, [$core yMin]), [$core yMax] - 1)}]
-      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-        $group addInst $inst
-        incr count
+    set box [lindex [$region getBoundaries] 0]
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      return [lindex [$region getGroups] 0]
+    }
+  }
+  return NULL
+}
+
+proc group_of_loads {inst} {
+  set votes {}
+  set driver_groups {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set group [[$load getInst] getGroup]
+        if {$group ne "NULL"} {
+          dict incr votes [$group getName]
+        } else {
+          dict incr votes ""
+        }
+      }
+    } elseif {[$iterm isInputSignal]} {
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && [[$driver getInst] getGroup] ne "NULL"} {
+        lappend driver_groups [[[$driver getInst] getGroup] getName]
       }
     }
-    puts "$count new cells join region [$region getName]"
   }
+  set best ""
+  set best_count 0
+  dict for {name count} $votes {
+    if {$count > $best_count} {
+      set best $name
+      set best_count $count
+    }
+  }
+  if {$best_count == 0 && [llength $driver_groups]} {
+    set best [lindex $driver_groups 0]
+  }
+  return $best
+}
+
+# A chain of new buffers joins from its loads backwards, so the pass is
+# repeated until no cell joins.
+# A cell that joins a region from outside is moved to the nearest point
+# of the region, within the legalizer's reach.
+proc move_into_region {inst group} {
+  set box [lindex [[$group getRegion] getBoundaries] 0]
+  lassign [$inst getLocation] x y
+  set width  [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set new_x [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
+  set new_y [expr {min(max($y, [$box yMin]), [$box yMax] - $height)}]
+  if {$new_x != $x || $new_y != $y} {
+    $inst setLocation $new_x $new_y
+  }
+}
+
+# A repair buffer that joins no region but lies in one is moved just
+# outside it, across the nearest edge that leads out of every region.
+proc move_out_of_regions {block inst} {
+  lassign [$inst getLocation] x y
+  set box "NULL"
+  foreach region [$block getRegions] {
+    set candidate [lindex [$region getBoundaries] 0]
+    if {$x >= [$candidate xMin] && $x < [$candidate xMax] && $y >= [$candidate yMin] && $y < [$candidate yMax]} {
+      set box $candidate
+    }
+  }
+  if {$box eq "NULL"} {
+    return
+  }
+  set core   [$block getCoreArea]
+  set width  [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set best   {}
+  foreach point [list \
+      [list [expr {[$box xMin] - $width}] $y] [list [$box xMax] $y] \
+      [list $x [expr {[$box yMin] - $height}]] [list $x [$box yMax]]] {
+    lassign $point new_x new_y
+    if {$new_x < [$core xMin] || $new_x + $width > [$core xMax] ||
+        $new_y < [$core yMin] || $new_y + $height > [$core yMax]} continue
+    if {[region_of_box $block $new_x $new_y] ne "NULL"} continue
+    set distance [expr {abs($new_x - $x) + abs($new_y - $y)}]
+    if {![llength $best] || $distance < [lindex $best 0]} {
+      set best [list $distance $new_x $new_y]
+    }
+  }
+  if {[llength $best]} {
+    $inst setLocation [lindex $best 1] [lindex $best 2]
+  }
+}
+
+proc join_regions {} {
+  set block  [ord::get_db_block]
+  set counts {}
+  for {set pass 0} {$pass < 6} {incr pass} {
+    set joined [join_pass $block counts]
+    if {$joined == 0} break
+  }
+  dict for {name count} $counts {
+    puts "$count new cells join region $name"
+  }
+}
+
+proc join_pass {block counts_name} {
+  upvar $counts_name counts
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    set leaf [lindex [split [$inst getName] /] end]
+    set made_by_repair [regexp {^(place|rebuffer|split|wire|hold|input|output|clone|max_cap|max_length|load_slew)[0-9]+$} $leaf]
+    set master [[$inst getMaster] getName]
+    set by_place [expr {!$made_by_repair || ![regexp {^(BUF|INV|HB)} $master]}]
+    set clock_cell 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      if {[$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} {
+        set clock_cell 1
+      }
+      if {[llength [$net getBTerms]]} {
+        set by_place 1
+      }
+    }
+    if {!$made_by_repair && !$clock_cell && [string first / [$inst getName]] >= 0} continue
+    if {$clock_cell} {
+      set by_place 1
+    }
+    if {$by_place} {
+      lassign [$inst getLocation] x y
+      set group [region_of_box $block $x $y]
+    } else {
+      set name  [group_of_loads $inst]
+      set group [expr {$name eq "" ? "NULL" : [$block findGroup $name]}]
+    }
+    if {$group ne "NULL"} {
+      $group addInst $inst
+      dict incr counts [$group getName]
+      incr joined
+      move_into_region $inst $group
+    } elseif {!$by_place} {
+      move_out_of_regions $block $inst
+    }
+  }
+  return $joined
 }
 
 # =============================================================================

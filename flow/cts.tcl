@@ -294,6 +294,41 @@ detailed_placement
 estimate_parasitics -placement
 
 # =============================================================================
+# Trunk rule
+# =============================================================================
+
+# Nets of the tree above the clock gates and the register leaves are routed
+# at twice the width and spacing on M4 to M7, which lowers their
+# resistance and their coupling, and with it the skew between branches.
+create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M4:M7 *2}
+set trunk_nets 0
+set frontier [list [$clock_port getNet]]
+while {[llength $frontier]} {
+  set next {}
+  foreach net $frontier {
+    set trunk 1
+    set below {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set name [[$inst getMaster] getName]
+      if {[string match BUF* $name]} {
+        lappend below [[$inst findITerm Y] getNet]
+      } elseif {![string match ICG* $name]} {
+        set trunk 0
+      }
+    }
+    if {$trunk} {
+      assign_ndr -ndr clock_trunk -net [$net getName]
+      incr trunk_nets
+      lappend next {*}$below
+    }
+  }
+  set frontier $next
+}
+puts "cts: $trunk_nets trunk nets on the clock_trunk rule"
+
+# =============================================================================
 # Timing repair after the tree
 # =============================================================================
 
@@ -305,11 +340,11 @@ repair_design
 repair_timing -setup -repair_tns 100 -setup_margin 5
 step_time "setup repaired"
 
-# Hold keeps 4 ps of margin for the change from placement estimates to
-# extracted wires. Most hold paths here are scan shift paths between
-# registers of different clock gates, and every ps of margin there costs
-# hundreds of buffers.
-repair_timing -hold -hold_margin 4
+# Hold is repaired with no margin beyond the SDC's 8 ps of uncertainty.
+# Most hold paths here are scan shift paths between registers of
+# different clock gates, where every ps of margin costs hundreds of
+# buffers, and the ECO repairs what extraction finds after routing.
+repair_timing -hold
 step_time "hold repaired"
 
 join_regions
@@ -318,7 +353,7 @@ optimize_mirroring
 
 # Legalization and mirroring move cells, so hold is checked once more
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 4
+repair_timing -hold
 join_regions
 detailed_placement
 check_placement -verbose

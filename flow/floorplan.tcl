@@ -160,20 +160,30 @@ create_region ports $control_x $port_y $core_urx $core_ury \
   [concat [unit_insts u_fill] [unit_insts u_store]]
 
 # Register file in the band below the L2 ports, sized for twelve registers
-# at 60% local density whatever NREG is built
+# at 55% local density whatever NREG is built. The unit's cells grew by 13%
+# from the scan netlist to the routed layout of run r08, which filled the
+# region to 64.6% at the 60% sizing, so the growth is counted here. Its
+# south edge comes down between the bank columns, into the channel that
+# the array left empty at its south end. The band's east end over bank 3
+# and its pin face holds no rows, and the floorplan check counts only the
+# free part.
 set register_flops 0
 foreach inst [unit_insts u_opreg] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     incr register_flops
   }
 }
-set nreg [expr {$register_flops / 256}]
-set register_area   [expr {[dict get $unit_area u_opreg] * 12.0 / $nreg / 0.6}]
+set nreg            [expr {$register_flops / 256}]
+set register_growth 1.13
+set register_area   [expr {[dict get $unit_area u_opreg] * 12.0 / $nreg * $register_growth / 0.55}]
 set register_height [expr {ceil($register_area / $band_width / 2.16) * 2.16}]
-puts [format "floorplan: u_opreg holds %d registers, %.1f um2 scaled to 12 at 60%%" \
+set register_y      [expr {$port_y - $register_height}]
+set bank_overlap    [expr {max(0.0, $bank_top - $register_y) * ($bank_width + $pin_face)}]
+set register_height [expr {ceil(($register_area + $bank_overlap) / $band_width / 2.16) * 2.16}]
+set register_y      [expr {$port_y - $register_height}]
+puts [format "floorplan: u_opreg holds %d registers, %.1f um2 scaled to 12 and grown, at 55%%" \
   $nreg $register_area]
-create_region opreg $control_x [expr {$port_y - $register_height}] $core_urx $port_y \
-  [unit_insts u_opreg]
+create_region opreg $control_x $register_y $core_urx $port_y [unit_insts u_opreg]
 
 # =============================================================================
 # Pins

@@ -100,9 +100,11 @@ foreach corner {slow fast} {
 # Repair on global-route parasitics
 # =============================================================================
 
-repair_design
+# Slew and capacitance keep 15% margin on global-route wires for the step
+# to extracted ones. Hold has no margin beyond the SDC's uncertainty.
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -repair_tns 100 -setup_margin 5
-repair_timing -hold -hold_margin 4
+repair_timing -hold
 step_time "repaired"
 
 # Repair buffers are legalized and their nets routed again
@@ -114,7 +116,7 @@ estimate_parasitics -global_routing
 
 # Legalization moves a few cells, so hold is checked once more
 global_route -start_incremental
-repair_timing -hold -hold_margin 4
+repair_timing -hold
 join_regions
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_hold.rpt

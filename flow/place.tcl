@@ -2,7 +2,10 @@
 # place.tcl  Placement, scan stitching and timing repair
 # =============================================================================
 
-read_db build/mxu/pdn/mxu.odb
+# GLOBAL_ODB restarts from a saved global placement while the steps after
+# it are being changed
+set from_global [info exists ::env(GLOBAL_ODB)]
+read_db [expr {$from_global ? $::env(GLOBAL_ODB) : "build/mxu/pdn/mxu.odb"}]
 source flow/setup.tcl
 read_sdc flow/mxu_flow.sdc
 
@@ -10,7 +13,11 @@ read_sdc flow/mxu_flow.sdc
 # gates keep the size the RTL wrapper gives them.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* SDFL* ICG* DHL* DLL*}
 
-source $platform_dir/setRC.tcl
+source flow/backend.tcl
+
+# Signal wires at 1.25 times the platform's capacitance, clock wires as M5,
+# as in every later stage
+set_backend_rc
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
@@ -21,52 +28,36 @@ set reports build/mxu/place/reports
 # Global placement
 # =============================================================================
 
-global_placement -timing_driven -routability_driven -density 0.62 -pad_left 1 -pad_right 1
+if {!$from_global} {
+  global_placement -timing_driven -routability_driven -density 0.62 -pad_left 1 -pad_right 1
+  write_db build/mxu/place/global.odb
+}
 
 # =============================================================================
-# Scan chains
+# Scan chains, clock gates, spares and scan enable
 # =============================================================================
 
+source flow/clock_gates.tcl
 source flow/scan_stitch.tcl
+source flow/spares.tcl
+source flow/scan_enable.tcl
 
 # =============================================================================
 # Electrical and timing repair
 # =============================================================================
 
+# Slew and capacitance are repaired with 20% margin, because the same nets
+# extract slower once routed through the crowded register file rows.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100
 
 # =============================================================================
 # Legalization
 # =============================================================================
 
-# Buffers added by repair belong to no group, so the legalizer would move
-# them out of the unit regions. Each joins the region that it was put in,
-# and port buffers, which sit on the die edge, the region at that edge.
-proc adopt_new_cells {} {
-  set block [ord::get_db_block]
-  set core  [$block getCoreArea]
-  foreach region [$block getRegions] {
-    set box   [lindex [$region getBoundaries] 0]
-    set group [lindex [$region getGroups] 0]
-    set count 0
-    foreach inst [$block getInsts] {
-      if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
-      lassign [$inst getLocation] x y
-      set x [expr {min(max($x, [$core xMin]), [$core xMax] - 1)}]
-      set y [expr {min(max($y, [$core yMin]), [$core yMax] - 1)}]
-      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-        $group addInst $inst
-        incr count
-      }
-    }
-    puts "place: $count new cells join region [$region getName]"
-  }
-}
-
-adopt_new_cells
+join_regions
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -76,15 +67,6 @@ check_placement -verbose
 # =============================================================================
 
 estimate_parasitics -placement
-
-proc corner_summary {corner} {
-  set scene [sta::find_scene $corner]
-  return [format "%-5s setup WNS %8.1f ps TNS %10.1f ps, hold WNS %8.1f ps TNS %10.1f ps" $corner \
-    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
-    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-    [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
-    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
-}
 
 set summary [open $reports/summary.txt w]
 foreach corner {slow fast} {

@@ -70,9 +70,8 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# A chain runs north through the west half of its band and back south
-# through the east half, so both ends lie near the scan pins on the south
-# edge.
+# A group's flops run north through its west half and back south through
+# its east half.
 proc band_order {insts} {
   set by_x {}
   foreach inst $insts {
@@ -86,8 +85,44 @@ proc band_order {insts} {
   return [lmap entry [concat $north $south] {lindex $entry 0}]
 }
 
-set clk_flops [dict get $flops clk]
-set clk_flops [lmap entry [lsort -integer -index 1 [lmap inst $clk_flops {list $inst [lindex [centre $inst] 0]}]] {lindex $entry 0}]
+# clk flops are grouped by the net on their clock pin, which is one clock
+# gate's part or, for ungated flops, the clock itself. Groups follow each
+# other in bands by the place of their middle, each group's flops in their
+# own band order, and the sequence is cut into equal chains. Most shift
+# paths from QN to SI then stay under one gate, where the tree adds little
+# skew, and need no hold buffer.
+proc middle {insts} {
+  set sum_x 0
+  set sum_y 0
+  foreach inst $insts {
+    lassign [centre $inst] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
+}
+
+set clock_groups {}
+foreach inst [dict get $flops clk] {
+  dict lappend clock_groups [[[$inst findITerm CLK] getNet] getName] $inst
+}
+set group_places {}
+dict for {name insts} $clock_groups {
+  lassign [middle $insts] x y
+  lappend group_places [list $name $x $y]
+}
+
+set group_columns 8
+set group_places [lsort -integer -index 1 $group_places]
+set column_size  [expr {int(ceil([llength $group_places] / double($group_columns)))}]
+set clk_flops    {}
+for {set column 0} {$column < $group_columns} {incr column} {
+  set members [lrange $group_places [expr {$column * $column_size}] [expr {($column + 1) * $column_size - 1}]]
+  set members [lsort -integer -index 2 {*}[expr {$column % 2 ? "-decreasing" : ""}] $members]
+  foreach entry $members {
+    lappend clk_flops {*}[band_order [dict get $clock_groups [lindex $entry 0]]]
+  }
+}
 
 set chains {}
 set clk_chains 15
@@ -95,9 +130,10 @@ set total [llength $clk_flops]
 for {set chain 0} {$chain < $clk_chains} {incr chain} {
   set first [expr {$chain * $total / $clk_chains}]
   set last  [expr {($chain + 1) * $total / $clk_chains - 1}]
-  lappend chains [band_order [lrange $clk_flops $first $last]]
+  lappend chains [lrange $clk_flops $first $last]
 }
 lappend chains [band_order [dict get $flops cfg_clk]]
+puts "scan_stitch: [dict size $clock_groups] clock groups of clk flops"
 
 # =============================================================================
 # Chain ends

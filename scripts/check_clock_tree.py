@@ -10,7 +10,8 @@ import re
 import sys
 import time
 
-INSERTION_LIMIT_PS = 600.0
+INSERTION_LIMIT_PS = 400.0
+SKEW_LIMIT_PS      = {"clk": 40.0}
 CLOCKS             = ("clk", "cfg_clk")
 CORNERS            = ("slow", "fast")
 STAGES             = ("final", "route", "cts")
@@ -353,6 +354,13 @@ def main():
     if unclocked:
         problems.append(f"{len(unclocked)} register or bank clock pins without a propagated "
                         f"arrival, first {unclocked[0]}")
+    for clock, limit in SKEW_LIMIT_PS.items():
+        skew = skews.get((clock, "slow"))
+        if skew is None:
+            problems.append(f"{clock} register skew not measured at the slow corner")
+        elif skew > limit:
+            problems.append(f"{clock} register skew {skew:.1f} ps at the slow corner "
+                            f"(limit {limit:.0f})")
     for clock in CLOCKS:
         delay = insertion.get((clock, "slow"))
         if delay is not None and delay > INSERTION_LIMIT_PS:

@@ -513,7 +513,18 @@ def check_region(report, block):
     boxes = [(b.xMin(), b.yMin(), b.xMax(), b.yMax()) for b in region.getBoundaries()]
     if not boxes:
         raise CheckError(f"region {region.getName()} has no boundary")
-    region_area = sum((x1 - x0) * (y1 - y0) for x0, y0, x1, y1 in boxes)
+    # Only the rows inside the region count, since its boxes may reach over
+    # a bank or into a bank's pin face, which hold no rows.
+    region_area = 0
+    for row in block.getRows():
+        row_box = row.getBBox()
+        for x0, y0, x1, y1 in boxes:
+            width = min(x1, row_box.xMax()) - max(x0, row_box.xMin())
+            height = min(y1, row_box.yMax()) - max(y0, row_box.yMin())
+            if width > 0 and height > 0:
+                region_area += width * height
+    if region_area == 0:
+        raise CheckError(f"region {region.getName()} holds no rows")
 
     def inside(inst):
         x, y = center(inst.getBBox())

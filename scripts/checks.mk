@@ -12,7 +12,7 @@ DB ?=
 # and 'all' to add the clock tree
 FAULTS ?=
 
-.PHONY: check-latency check-reset-x check-floorplan check-scan check-vt check-clock check-faults
+.PHONY: check-latency check-reset-x check-floorplan check-scan check-vt check-clock check-faults check-scan-enable
 
 check-latency:
 	python3 scripts/check_latency.py
@@ -36,3 +36,11 @@ check-clock:
 
 check-faults:
 	bash scripts/run_faults.sh $(FAULTS)
+
+# Scan enable at the mode change, on the final layout with the ECO's wires
+check-scan-enable:
+	status=0; \
+	for corner in slow fast; do \
+	  REPORT_CORNER=$$corner $(CHECK_OPENROAD) -exit scripts/scan_enable_report.tcl || status=1; \
+	done; \
+	exit $$status

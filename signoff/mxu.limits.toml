@@ -70,3 +70,11 @@ output_ns = [0.0, 2.2]
 [[goal]]
 figure = "bench_cpi"
 max    = 9.0
+
+# ------------------------------------------------------------------------------
+# Outline fixed at RTL freeze: 158.76 x 158.76 um, from 56% starting
+# utilization (standard cells with scan flops and the four banks over the core)
+# ------------------------------------------------------------------------------
+[[goal]]
+figure = "die_area_um2"
+max    = 25205.0
