@@ -38,7 +38,7 @@ route:     $(BUILD)/route/mxu.odb
 eco:       $(BUILD)/eco/mxu.odb
 swap:      $(BUILD)/swap/mxu.odb
 final:     $(BUILD)/final/mxu.odb
-views:     $(BUILD)/views/mxu_slow.lib $(BUILD)/views/mxu_fast.lib
+views:     $(addprefix $(BUILD)/views/,mxu.gds mxu.lef mxu_slow.lib mxu_fast.lib mxu.v mxu_physical.v mxu_slow.spef mxu_fast.spef mxu_func.sdc mxu_shift.sdc mxu_scan_chains.txt mxu_port_timing.csv rebuilt.txt)
 flow:      place
 
 # =============================================================================
@@ -65,7 +65,7 @@ $(BUILD)/route/inputs.sha256:     $(BUILD)/grt/mxu.odb flow/route.tcl flow/backe
 $(BUILD)/eco/inputs.sha256:       $(BUILD)/route/mxu.odb $(BUILD)/route/mxu.spef flow/eco.tcl flow/backend.tcl $(SETUP) $(SDC) FORCE ; $(stamp)
 $(BUILD)/swap/inputs.sha256:      $(BUILD)/eco/mxu.odb $(BUILD)/eco/mxu.spef flow/swap.tcl flow/backend.tcl $(SETUP) $(SDC) FORCE ; $(stamp)
 $(BUILD)/final/inputs.sha256:     $(BUILD)/swap/mxu.odb flow/final.tcl $(SETUP) FORCE ; $(stamp)
-$(BUILD)/views/inputs.sha256:     $(BUILD)/final/mxu.odb flow/views.tcl flow/mxu_func.sdc FORCE ; $(stamp)
+$(BUILD)/views/inputs.sha256:     $(BUILD)/final/mxu.odb flow/views.tcl flow/mxu_func.sdc flow/mxu_shift.sdc FORCE ; $(stamp)
 
 FORCE:
 
@@ -93,9 +93,49 @@ $(BUILD)/final/mxu.gds: $(BUILD)/final/mxu.odb
 $(BUILD)/final/mxu_final.png: $(BUILD)/final/mxu.odb flow/final_image.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -gui -threads $(THREADS) flow/final_image.tcl 2>&1 | tee $(@D)/image.log
 
-# Hand-off views: each timing model in a session with one corner loaded
-$(BUILD)/views/mxu_%.lib: $(BUILD)/views/inputs.sha256
-	VIEW_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(@D)/views_$*.log
+# Hand-off views. Each corner and each mode has a session of its own, and
+# the layout session writes the abstract, netlists and scan chains.
+$(BUILD)/views/raw/mxu.lef: $(BUILD)/views/inputs.sha256
+	VIEW=layout $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/views/views_layout.log
+$(addprefix $(BUILD)/views/,mxu.v mxu_physical.v raw/mxu_supply_pins.txt raw/mxu_scan_chains.txt): $(BUILD)/views/raw/mxu.lef
+
+$(BUILD)/views/raw/mxu_%.lib: $(BUILD)/views/inputs.sha256
+	VIEW=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/views/views_$*.log
+$(BUILD)/views/mxu_slow.spef $(BUILD)/views/mxu_slow_flat.csv: $(BUILD)/views/raw/mxu_slow.lib
+$(BUILD)/views/mxu_fast.spef $(BUILD)/views/mxu_fast_flat.csv: $(BUILD)/views/raw/mxu_fast.lib
+
+$(BUILD)/views/raw/mxu_func.sdc $(BUILD)/views/raw/mxu_shift.sdc: $(BUILD)/views/raw/mxu_%.sdc: $(BUILD)/views/inputs.sha256 $(BUILD)/views/mxu_slow.spef $(BUILD)/views/mxu_fast.spef
+	VIEW=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/views/views_$*.log
+
+$(BUILD)/views/mxu.gds: $(BUILD)/final/mxu.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(BUILD)/views/mxu.lef: $(BUILD)/views/raw/mxu.lef $(BUILD)/views/raw/mxu_supply_pins.txt scripts/view_lef.py scripts/view_header.py
+	python3 scripts/view_lef.py $< $(@D)/raw/mxu_supply_pins.txt $@
+
+$(BUILD)/views/mxu_%.lib: $(BUILD)/views/raw/mxu_%.lib $(BUILD)/views/mxu.lef scripts/view_liberty.py scripts/view_header.py
+	python3 scripts/view_liberty.py $< $(@D)/mxu.lef $@
+
+$(BUILD)/views/mxu_%.sdc: $(BUILD)/views/raw/mxu_%.sdc scripts/view_header.py
+	python3 scripts/view_header.py stamp $< $@
+
+$(BUILD)/views/mxu_scan_chains.txt: $(BUILD)/views/raw/mxu_scan_chains.txt scripts/view_header.py
+	python3 scripts/view_header.py stamp $< $@
+
+# The port timing of each model must agree with the flat timing of its
+# corner. A table outside is kept as .failed and the target fails.
+$(BUILD)/views/mxu_port_timing.csv: $(addprefix $(BUILD)/views/,mxu_slow.lib mxu_fast.lib mxu_slow_flat.csv mxu_fast_flat.csv) scripts/compare_port_timing.py scripts/view_header.py
+	python3 scripts/compare_port_timing.py --out $@ slow:$(@D)/mxu_slow.lib:$(@D)/mxu_slow_flat.csv fast:$(@D)/mxu_fast.lib:$(@D)/mxu_fast_flat.csv \
+	  || (mv $@ $@.failed; false)
+
+# Copies of the committed text views for sign-off's rebuilt check, which
+# compares word for word: each takes the committed view's header line when
+# only its commit differs.
+COMMITTED_VIEWS := mxu.lef mxu_func.sdc mxu_shift.sdc mxu_scan_chains.txt mxu_port_timing.csv
+$(BUILD)/views/rebuilt.txt: $(addprefix $(BUILD)/views/,$(COMMITTED_VIEWS)) $(wildcard $(addprefix views/,$(COMMITTED_VIEWS))) scripts/view_header.py
+	python3 scripts/view_header.py rebuilt --committed views --built $(@D) --out $(@D)/rebuilt $(COMMITTED_VIEWS) | tee $@.new
+	mv $@.new $@
 
 # Register file report on the final layout, with its extracted wires
 $(BUILD)/route/mxu.spef: $(BUILD)/route/mxu.odb

@@ -63,57 +63,77 @@ proc group_of_loads {inst} {
   return $best
 }
 
-# A chain of new buffers joins from its loads backwards, so the pass is
-# repeated until no cell joins.
+# The bank box that a cell of the given size at x y would overlap, with
+# the bank's pin face, which holds no rows, or NULL
+proc bank_under {block x y width height} {
+  if {![info exists ::bank_boxes]} {
+    set ::bank_boxes {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        lappend ::bank_boxes [$inst getBBox]
+      }
+    }
+  }
+  set face [expr {round(4.32 * [$block getDefUnits])}]
+  foreach box $::bank_boxes {
+    if {$x + $width > [$box xMin] - $face && $x < [$box xMax] + $face &&
+        $y + $height > [$box yMin] && $y < [$box yMax]} {
+      return $box
+    }
+  }
+  return NULL
+}
+
 # A cell that joins a region from outside is moved to the nearest point
-# of the region, within the legalizer's reach.
+# of the region, within the legalizer's reach. The register file region
+# reaches over bank 3, so a point on the bank moves to the bank's top edge.
 proc move_into_region {inst group} {
-  set box [lindex [[$group getRegion] getBoundaries] 0]
+  set block  [ord::get_db_block]
+  set box    [lindex [[$group getRegion] getBoundaries] 0]
   lassign [$inst getLocation] x y
   set width  [[$inst getMaster] getWidth]
   set height [[$inst getMaster] getHeight]
   set new_x [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
   set new_y [expr {min(max($y, [$box yMin]), [$box yMax] - $height)}]
+  set bank  [bank_under $block $new_x $new_y $width $height]
+  if {$bank ne "NULL"} {
+    set new_y [$bank yMax]
+  }
   if {$new_x != $x || $new_y != $y} {
     $inst setLocation $new_x $new_y
   }
 }
 
-# A repair buffer that joins no region but lies in one is moved just
-# outside it, across the nearest edge that leads out of every region.
+# A repair buffer that joins no region but lies in one is moved to the
+# nearest point that lies in no region and on no bank, searched on rings
+# of growing radius.
 proc move_out_of_regions {block inst} {
   lassign [$inst getLocation] x y
-  set box "NULL"
-  foreach region [$block getRegions] {
-    set candidate [lindex [$region getBoundaries] 0]
-    if {$x >= [$candidate xMin] && $x < [$candidate xMax] && $y >= [$candidate yMin] && $y < [$candidate yMax]} {
-      set box $candidate
-    }
-  }
-  if {$box eq "NULL"} {
-    return
-  }
+  set dbu    [$block getDefUnits]
   set core   [$block getCoreArea]
   set width  [[$inst getMaster] getWidth]
   set height [[$inst getMaster] getHeight]
-  set best   {}
-  foreach point [list \
-      [list [expr {[$box xMin] - $width}] $y] [list [$box xMax] $y] \
-      [list $x [expr {[$box yMin] - $height}]] [list $x [$box yMax]]] {
-    lassign $point new_x new_y
-    if {$new_x < [$core xMin] || $new_x + $width > [$core xMax] ||
-        $new_y < [$core yMin] || $new_y + $height > [$core yMax]} continue
-    if {[region_of_box $block $new_x $new_y] ne "NULL"} continue
-    set distance [expr {abs($new_x - $x) + abs($new_y - $y)}]
-    if {![llength $best] || $distance < [lindex $best 0]} {
-      set best [list $distance $new_x $new_y]
+  if {[region_of_box $block $x $y] eq "NULL" &&
+      [region_of_box $block [expr {$x + $width - 1}] [expr {$y + $height - 1}]] eq "NULL"} {
+    return
+  }
+  for {set radius 1} {$radius <= 80} {incr radius} {
+    set step [expr {$radius * $dbu}]
+    foreach {dx dy} {1 0 -1 0 0 1 0 -1 1 1 1 -1 -1 1 -1 -1} {
+      set new_x [expr {min(max($x + $dx * $step, [$core xMin]), [$core xMax] - $width)}]
+      set new_y [expr {min(max($y + $dy * $step, [$core yMin]), [$core yMax] - $height)}]
+      if {[region_of_box $block $new_x $new_y] ne "NULL"} continue
+      if {[region_of_box $block [expr {$new_x + $width - 1}] [expr {$new_y + $height - 1}]] ne "NULL"} continue
+      if {[bank_under $block $new_x $new_y $width $height] ne "NULL"} continue
+      $inst setLocation $new_x $new_y
+      return
     }
   }
-  if {[llength $best]} {
-    $inst setLocation [lindex $best 1] [lindex $best 2]
-  }
+  puts "no free point within 80 um of [$inst getName]"
 }
 
+# A chain of new buffers joins from its loads backwards, so the pass is
+# repeated until no cell joins.
 proc join_regions {} {
   set block  [ord::get_db_block]
   set counts {}
@@ -156,6 +176,20 @@ proc join_pass {block counts_name} {
     } else {
       set name  [group_of_loads $inst]
       set group [expr {$name eq "" ? "NULL" : [$block findGroup $name]}]
+
+      # With its loads in no region, a buffer that lies in its driver's
+      # region stays there
+      if {$group eq "NULL"} {
+        lassign [$inst getLocation] x y
+        set here [region_of_box $block $x $y]
+        set input [$inst findITerm A]
+        if {$here ne "NULL" && $input ne "NULL" && [$input getNet] ne "NULL"} {
+          set driver [[$input getNet] getFirstOutput]
+          if {$driver ne "NULL" && [[$driver getInst] getGroup] eq $here} {
+            set group $here
+          }
+        }
+      }
     }
     if {$group ne "NULL"} {
       $group addInst $inst

@@ -37,6 +37,7 @@ ROUTING_COMMANDS = ("set_routing_layers", "set_global_routing_layer_adjustment",
                     "detailed_route", "set_global_routing_region_adjustment", "repair_antennas")
 
 FLOP_RE     = re.compile(r"^(SDF|DFF|ASYNC_DFF)")
+SPARE_RE    = re.compile(r"^spare_[a-z]+_\d+_[a-z]+$")
 SCAN_RE     = re.compile(r"^SDFH")
 BUFFER_RE   = re.compile(r"^(BUF|HB\d|INV|CKINV)")
 GATE_RE     = re.compile(r"^ICG")
@@ -618,8 +619,28 @@ def first_stage(inst, domains):
     return False
 
 
+def check_spares(report, block):
+    # Spare flops stay off the chains, with every data input tied low
+    spares = [inst for inst in block.getInsts() if SPARE_RE.match(inst.getName())]
+    untied = []
+    for inst in spares:
+        for iterm in inst.getITerms():
+            if not iterm.isInputSignal() or iterm.getMTerm().getName() == "CLK":
+                continue
+            net = iterm.getNet()
+            drivers = [pin.getInst() for pin in net.getITerms() if pin.isOutputSignal()] if net else []
+            if len(drivers) != 1 or not drivers[0].getMaster().getName().startswith("TIELO"):
+                untied.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+    flops = sum(1 for inst in spares if FLOP_RE.match(inst.getMaster().getName()))
+    report.add("spare cells", bool(spares) and not untied,
+               f"{len(spares)} spare cells, {flops} of them flops"
+               + (f"; {len(untied)} inputs not tied low, first {untied[0]}" if untied else "")
+               + ("" if spares else "; no spare cells"))
+
+
 def check_scan(report, block, chain_file):
-    flops = [inst for inst in block.getInsts() if FLOP_RE.match(inst.getMaster().getName())]
+    flops = [inst for inst in block.getInsts()
+             if FLOP_RE.match(inst.getMaster().getName()) and not SPARE_RE.match(inst.getName())]
     if not flops:
         raise CheckError("no flops in the placed database")
     plain = [inst for inst in flops if not SCAN_RE.match(inst.getMaster().getName())]
@@ -836,9 +857,10 @@ def check_routing_layers(report, flow_dir, block):
 def check_same_netlist(report, block):
     if report.floorplan_flops is None:
         raise CheckError("the floorplan database was not read")
-    placed = sum(1 for inst in block.getInsts() if FLOP_RE.match(inst.getMaster().getName()))
+    placed = sum(1 for inst in block.getInsts()
+                 if FLOP_RE.match(inst.getMaster().getName()) and not SPARE_RE.match(inst.getName()))
     report.add("one netlist", placed == report.floorplan_flops,
-               f"{report.floorplan_flops} flops at the floorplan, {placed} placed")
+               f"{report.floorplan_flops} flops at the floorplan, {placed} placed besides spares")
 
 
 # =============================================================================
@@ -878,6 +900,7 @@ def main():
                  chain_file if os.path.exists(chain_file) or args.chains else None)
         if not os.path.exists(chain_file) and not args.chains:
             report.note(f"{chain_file} is absent; chains were traced from the database only")
+        run_item(report, "spare cells", check_spares, block)
         run_item(report, "routing layers", check_routing_layers, args.flow, block)
         run_item(report, "one netlist", check_same_netlist, block)
 

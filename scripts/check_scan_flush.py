@@ -28,6 +28,7 @@ PATTERN_SEED = 7096
 SEEDS = (1, 2)
 
 FLOP_RE     = re.compile(r"^(SDF|DFF|ASYNC_DFF)")
+SPARE_RE    = re.compile(r"^spare_[a-z]+_\d+_flop$")
 BUFFER_RE   = re.compile(r"^(BUF|HB\d)")
 INVERTER_RE = re.compile(r"^(INV|CKINV)")
 GATE_RE     = re.compile(r"^ICG")
@@ -156,16 +157,24 @@ class Netlist:
         return name
 
     def index_loads(self, directions):
-        """Input pins on each net, once the pin directions of every cell are known."""
+        """Input pins and the driver of each net, once the pin directions of
+        every cell are known."""
         self.loads = {}
+        self.drivers = {}
         for instance, (cell, pins) in self.cells.items():
             for pin, net in pins.items():
-                if directions.get(cell, {}).get(pin) == "input":
+                direction = directions.get(cell, {}).get(pin)
+                if direction == "input":
                     self.loads.setdefault(net, []).append((instance, pin))
+                elif direction == "output":
+                    self.drivers[net] = instance
         self.port_nets = {}
+        self.input_nets = {}
         for name, direction in self.ports.items():
             if direction == "output":
                 self.port_nets.setdefault(self.find(name), []).append(name)
+            elif direction == "input":
+                self.input_nets[self.find(name)] = name
 
 
 # =============================================================================
@@ -259,6 +268,90 @@ def read_chain_list(path):
             lengths[chain] = lengths.get(chain, 0) + 1
             clocks.setdefault(chain, fields[3])
     return lengths, clocks
+
+
+def clock_port(netlist, net):
+    """Input port behind a clock net, through clock gates, buffers and
+    inverters."""
+    for _ in range(64):
+        if net in netlist.input_nets:
+            return netlist.input_nets[net]
+        driver = netlist.drivers.get(net)
+        if driver is None:
+            return None
+        cell, pins = netlist.cells[driver]
+        if GATE_RE.match(cell):
+            net = pins.get("CLK")
+        elif BUFFER_RE.match(cell) or INVERTER_RE.match(cell):
+            net = pins.get("A")
+        else:
+            return None
+    return None
+
+
+def plain_name(instance):
+    """An instance name without its Verilog escape, as the SDC gives it."""
+    return instance[1:] if instance.startswith("\\") else instance
+
+
+def read_description(path):
+    """Chains of the hand-off scan description: for each chain its ports,
+    clock, length, polarity and flops in shift order."""
+    chains = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.split("#", 1)[0].strip()
+            if not text:
+                continue
+            fields = text.split()
+            if fields[0] == "chain" and len(fields) == 7 and fields[1].isdigit() and fields[5].isdigit() \
+                    and fields[6] in ("same", "inverted"):
+                index = int(fields[1])
+                if index in chains:
+                    raise CheckError(f"{path}:{number}: chain {index} is described twice")
+                chains[index] = {"scan_in": fields[2], "scan_out": fields[3], "clock": fields[4],
+                                 "length": int(fields[5]), "inverted": fields[6] == "inverted", "flops": []}
+            elif fields[0] == "flop" and len(fields) == 4 and fields[1].isdigit() and fields[2].isdigit() \
+                    and int(fields[1]) in chains and int(fields[2]) == len(chains[int(fields[1])]["flops"]):
+                chains[int(fields[1])]["flops"].append(fields[3])
+            else:
+                raise CheckError(f"{path}:{number}: unparsed line")
+    for index, chain in chains.items():
+        if len(chain["flops"]) != chain["length"]:
+            raise CheckError(f"{path}: chain {index} gives length {chain['length']} "
+                             f"and lists {len(chain['flops'])} flops")
+    return chains
+
+
+def compare_description(netlist, chains, described, name):
+    """Differences between the traced chains and the description, at most
+    one for each chain, by chain."""
+    problems = {}
+    for index in sorted(set(range(CHAIN_COUNT)) | set(described)):
+        if index not in described:
+            problems[index] = f"{name} has no chain {index}"
+            continue
+        if index not in chains:
+            continue
+        entry = described[index]
+        members, inversions = chains[index]
+        traced = [plain_name(member) for member in members]
+        clocks = {clock_port(netlist, netlist.cells[member][1].get("CLK")) for member in members}
+        ports = (f"scan_in[{index}]", f"scan_out[{index}]")
+        if (entry["scan_in"], entry["scan_out"]) != ports:
+            problems[index] = f"{name} gives chain {index} the ports {entry['scan_in']} and {entry['scan_out']}"
+        elif clocks != {entry["clock"]}:
+            problems[index] = (f"{name} gives chain {index} the clock {entry['clock']}, "
+                               f"traced {', '.join(sorted(str(clock) for clock in clocks))}")
+        elif entry["length"] != len(traced):
+            problems[index] = f"{name} gives chain {index} {entry['length']} flops, traced {len(traced)}"
+        elif entry["inverted"] != bool(inversions % 2):
+            problems[index] = f"{name} gives chain {index} the wrong polarity"
+        elif entry["flops"] != traced:
+            position = next(place for place, (one, other) in enumerate(zip(entry["flops"], traced)) if one != other)
+            problems[index] = (f"{name} gives chain {index} position {position} as {entry['flops'][position]}, "
+                               f"traced {traced[position]}")
+    return problems
 
 
 # =============================================================================
@@ -450,6 +543,9 @@ def main():
                         help="default: the latest of build/mxu/{final,route,cts,place}/mxu.odb")
     parser.add_argument("--chains", default=None,
                         help="chain list; default scan_chains.txt beside the placed database")
+    parser.add_argument("--description", default=None,
+                        help="hand-off scan chain description; required for a final database, "
+                             "default views/mxu_scan_chains.txt in its build folder")
     parser.add_argument("--root", default=".")
     parser.add_argument("--out", default="build/checks/scan")
     parser.add_argument("--models", default="build/checks/scan/models")
@@ -467,8 +563,13 @@ def main():
         chain_file = beside if os.path.isfile(beside) else "build/mxu/place/scan_chains.txt"
     if not os.path.isfile(chain_file):
         raise CheckError(f"chain list {chain_file} does not exist")
+    description = args.description
+    if description is None and os.path.basename(os.path.dirname(os.path.abspath(database))) == "final":
+        description = os.path.join(os.path.dirname(os.path.dirname(database)), "views", "mxu_scan_chains.txt")
+    if description is not None and not os.path.isfile(description):
+        raise CheckError(f"scan chain description {description} does not exist")
     os.makedirs(args.out, exist_ok=True)
-    print(f"database {database}, chain list {chain_file}")
+    print(f"database {database}, chain list {chain_file}, description {description or 'none'}")
 
     # Netlist, models and pin directions
     netlist_path, clashes = rename_clashes(write_netlist(database, args.out, args.timeout))
@@ -484,7 +585,9 @@ def main():
 
     # Chains traced by SI and QN
     chains, problems = trace_chains(netlist)
-    flops = [name for name, (cell, _) in netlist.cells.items() if FLOP_RE.match(cell)]
+    # Spare flops stay off the chains, with their inputs tied
+    flops = [name for name, (cell, _) in netlist.cells.items()
+             if FLOP_RE.match(cell) and not SPARE_RE.match(name)]
     on_chain = {name for members, _ in chains.values() for name in members}
     unchained = [name for name in flops if name not in on_chain]
     if unchained:
@@ -497,6 +600,11 @@ def main():
     extra_chains = sorted(set(listed) - set(range(CHAIN_COUNT)))
     if extra_chains:
         problems.append(f"{os.path.basename(chain_file)} lists chain {extra_chains[0]}")
+    described, differing = {}, {}
+    if description is not None:
+        described = read_description(description)
+        differing = compare_description(netlist, chains, described, os.path.basename(description))
+        problems += list(differing.values())
     if not chains:
         raise CheckError("no chain could be traced: " + "; ".join(problems[:3]))
 
@@ -508,12 +616,13 @@ def main():
     # Per-chain results
     rows = []
     total_checked = total_wrong = total_unknown = 0
-    header = (f"{'chain':>5} {'clock':<8} {'flops':>6} {'listed':>6} {'inverting':>9} "
+    header = (f"{'chain':>5} {'clock':<8} {'flops':>6} {'listed':>6} {'described':>9} {'inverting':>9} "
               f"{'bits':>6} {'wrong':>6} {'unknown':>7}  result")
     for index in range(CHAIN_COUNT):
+        length = str(described[index]["length"]) if index in described else "-"
         if index not in chains:
             rows.append(f"{index:>5} {clocks.get(index, '?'):<8} {'-':>6} {listed.get(index, 0):>6} "
-                        f"{'-':>9} {'-':>6} {'-':>6} {'-':>7}  FAIL not traced")
+                        f"{length:>9} {'-':>9} {'-':>6} {'-':>6} {'-':>7}  FAIL not traced")
             continue
         members, inversions = chains[index]
         parity = inversions % 2
@@ -521,12 +630,13 @@ def main():
         total_checked += checked
         total_wrong += wrong
         total_unknown += unknown
-        ok = (wrong == 0 and unknown == 0 and checked > 0 and len(members) == listed.get(index, 0))
+        ok = (wrong == 0 and unknown == 0 and checked > 0 and len(members) == listed.get(index, 0)
+              and index not in differing)
         if wrong or unknown:
             problems.append(f"chain {index}: {wrong} wrong and {unknown} unknown bits, first at {first}")
-        note = "" if ok else " " + (first or "length differs from the list")
+        note = "" if ok else " " + (first or differing.get(index) or "length differs from the list")
         rows.append(f"{index:>5} {clocks.get(index, '?'):<8} {len(members):>6} {listed.get(index, 0):>6} "
-                    f"{'yes' if parity else 'no':>9} {checked:>6} {wrong:>6} {unknown:>7}  "
+                    f"{length:>9} {'yes' if parity else 'no':>9} {checked:>6} {wrong:>6} {unknown:>7}  "
                     f"{'PASS' if ok else 'FAIL'}{note}")
 
     lines = [header] + rows + [f"problem: {text}" for text in problems] + [f"note: {text}" for text in notes]
@@ -538,7 +648,9 @@ def main():
     figures = (f"{len(chains)} of {CHAIN_COUNT} chains, {sum(lengths)} of {len(flops)} flops, "
                f"lengths {min(lengths)} to {max(lengths)}, {random_cycles} random and "
                f"{alternating_cycles} 0011 cycles, {total_checked} bits compared, "
-               f"{total_wrong} wrong, {total_unknown} unknown, {time.time() - start:.0f} s")
+               f"{total_wrong} wrong, {total_unknown} unknown, "
+               f"{len(described) - len(differing) if described else 'no'} chains as described, "
+               f"{time.time() - start:.0f} s")
     if problems:
         count = f"{len(problems)} problem" + ("s" if len(problems) > 1 else "")
         print(f"FAIL scan-flush: {count}, first: {problems[0]}; {figures}")

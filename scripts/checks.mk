@@ -44,3 +44,12 @@ check-scan-enable:
 	  REPORT_CORNER=$$corner $(CHECK_OPENROAD) -exit scripts/scan_enable_report.tcl || status=1; \
 	done; \
 	exit $$status
+
+# Hold buffers by path class, clock gate and skew. DB and SPEF default to
+# the final layout.
+SPEF ?=
+
+.PHONY: hold-buffers
+hold-buffers:
+	@mkdir -p build/mxu/hold_buffers
+	DB=$(DB) SPEF=$(SPEF) THREADS=4 $(CHECK_OPENROAD) -exit scripts/hold_buffers.tcl 2>&1 | tee build/mxu/hold_buffers/hold_buffers.log

@@ -106,3 +106,40 @@ load_ff = 4
 figure = "die_area_um2"
 min    = 25204.7
 max    = 25204.8
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# Each committed view against the one that make views built from this
+# checkout. Text views are compared word for word, and their header line
+# names the commit that built them, which can never be the commit that holds
+# them. Their copies under rebuilt/ therefore carry the committed header line
+# when only its commit differs. The Liberty views hold the header in comments,
+# which the Liberty comparison leaves out, so they are compared as built.
+[[rebuilt]]
+committed = "views/mxu.lef"
+built     = "build/mxu/views/rebuilt/mxu.lef"
+
+[[rebuilt]]
+committed = "views/mxu_slow.lib"
+built     = "build/mxu/views/mxu_slow.lib"
+
+[[rebuilt]]
+committed = "views/mxu_fast.lib"
+built     = "build/mxu/views/mxu_fast.lib"
+
+[[rebuilt]]
+committed = "views/mxu_func.sdc"
+built     = "build/mxu/views/rebuilt/mxu_func.sdc"
+
+[[rebuilt]]
+committed = "views/mxu_shift.sdc"
+built     = "build/mxu/views/rebuilt/mxu_shift.sdc"
+
+[[rebuilt]]
+committed = "views/mxu_scan_chains.txt"
+built     = "build/mxu/views/rebuilt/mxu_scan_chains.txt"
+
+[[rebuilt]]
+committed = "views/mxu_port_timing.csv"
+built     = "build/mxu/views/rebuilt/mxu_port_timing.csv"

@@ -10,7 +10,7 @@ set db    [ord::get_db]
 set cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$inst isPhysicalOnly]} continue
+  if {[$master isBlock] || [$inst isPhysicalOnly] || [$inst isDoNotTouch]} continue
   if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
   lappend cells $inst
 }
