@@ -72,3 +72,14 @@ puts $stream_log
 if {[regexp -nocase -line {^.*(error|could not|cannot|not found).*$} $stream_log problem]} {
   error "GDS stream: $problem"
 }
+
+# =============================================================================
+# Overflow of the final layout
+# =============================================================================
+
+# A global route of the final layout, for its overflow only; the table is
+# in the stage log. The database is already written, so the routes are not
+# kept.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -allow_congestion -verbose -congestion_report_file $final/congestion.rpt

@@ -122,6 +122,23 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_hold.rpt
 estimate_parasitics -global_routing
 
+# Legalization and the new routes of repaired nets leave a few long select
+# nets of the register file over the slew limit (25 pins in r09), so slew
+# and capacitance are repaired again on the new wires until none is left.
+proc electrical_misses {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+for {set round 1} {$round <= 3 && [electrical_misses] > 0} {incr round} {
+  puts "grt: electrical round $round, [electrical_misses] slew and capacitance misses"
+  global_route -start_incremental
+  repair_design -slew_margin 15 -cap_margin 15
+  join_regions
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/congestion_electrical.rpt
+  estimate_parasitics -global_routing
+}
+step_time "electrical repaired"
+
 foreach corner {slow fast} {
   puts $summary "global route, after repair:  [corner_summary $corner]"
   puts "grt: global route, after repair: [corner_summary $corner]"
@@ -138,6 +155,14 @@ if {$worst_setup < -30} {
   puts $summary [format "detailed route not started: setup WNS %.1f ps at the slow corner" $worst_setup]
   close $summary
   error "setup WNS $worst_setup ps after global route, see $reports/setup_slow.rpt"
+}
+
+# Nor does it start with a slew or capacitance miss on global-route wires
+set misses [electrical_misses]
+puts $summary "global route, after repair:  $misses slew and capacitance misses"
+if {$misses > 0} {
+  close $summary
+  error "$misses slew and capacitance misses after global route, see $reports/electrical.rpt"
 }
 
 close $summary
