@@ -339,9 +339,13 @@ Scheduler and register  north-west corner above banks 0 and 2
 port
 ======================= ======================================= ===============
 
-The register file region is sized for NREG 12 at no more than 60% local cell
+The register file region is sized for NREG 12 at no more than 55% local cell
 density, because its read muxes, the A fan-out and the B bus meet the fill
-writes there. Slicing it by 32-bit group keeps B local to each dot-product
+writes there. The size counts the 13% by which the unit's cells grew from the
+scan netlist to the routed layout of run r08, where the 60% sizing ended 64.6%
+full. Its south edge comes down into the channel between the bank columns,
+which left the array and row path to fill the channel's south end, next to
+the bank pins. Slicing it by 32-bit group keeps B local to each dot-product
 column, so only the A bus and the fill bus run across the band.
 
 7.3 Pins
@@ -450,6 +454,46 @@ and the sequence is cut into 15 equal chains. Most shift paths from QN to SI
 then stay under one gate part, where the tree adds little skew, and need no
 hold buffer. Chain ends no longer lie next to the scan pins, so the scan
 ports' nets cross the block once each.
+
+10.5 Hold buffers
+-----------------
+
+Every hold buffer is paid 64 times on the chip, so the block has a budget
+for them. On the final layout of run r08, 6,110 of its 7,805 hold buffers
+sat on shift paths from QN to SI, 1,688 behind input ports and 7 on
+functional paths between registers. A shift path from QN straight to the
+next SI fails hold at FF by a few ps, because the 8 ps hold uncertainty
+applies in shift too. An L2 fill input, whose minimum input delay is 0
+against the mean clock arrival, meets its register with less delay than the
+register's hold time plus that uncertainty.
+
+The budget is 300 hold buffers per 1,000 flops, and at most 20 per 1,000 on
+functional paths between registers. The flow repairs hold with no margin
+beyond the SDC's uncertainty before routing and with 2 ps in the ECO, which
+sees the extracted wires. ``make hold-buffers`` counts them by class on the
+final layout.
+
+10.6 Spare cells
+----------------
+
+Spare cells allow metal-only changes after release. About 1% of the cell
+area is placed as groups of eight cells, each with one cell of every kind
+below and a tie-low cell that holds every input at 0. The groups are spread
+over each region in proportion to its logic and named
+``spare_REGION_INDEX_KIND``, so an ECO script finds them by name.
+
+========== ======================== ===========================================
+Kind       Cell                     Note
+========== ======================== ===========================================
+flop       SDFHx1_ASAP7_75t_L       clock on ``clk``, off the scan chains
+nand       NAND2x1_ASAP7_75t_L
+nor        NOR2x1_ASAP7_75t_L
+aoi        AOI22x1_ASAP7_75t_L
+oai        OAI22x1_ASAP7_75t_L
+inv        INVx2_ASAP7_75t_L
+buf        BUFx4_ASAP7_75t_L
+tie        TIELOx1_ASAP7_75t_L      drives every input of its group
+========== ======================== ===========================================
 
 11 RTL freeze
 =============

@@ -92,9 +92,11 @@ a line of passed and failed steps. It takes about 25 minutes on 8 threads.
 | `make bench`, `mutants`, `coverage` | `signoff` on the testbench |
 | `make early` | `signoff --early` on the placed database |
 | `make cts`, `grt`, `route`, `eco`, `swap`, `final` | clock tree, global route with repair, detailed route with fill, ECO on extracted wires with a new detailed route, flavour swaps for setup with no wire change, final database with GDS |
-| `make views` | hand-off views: LEF abstract, SS and FF Liberty (one corner a session, no driving cell), netlist, SPEF and SDC |
+| `make views` | hand-off views under `build/mxu/views/`: GDS, LEF abstract, SS and FF Liberty (one corner a session, no driving cell), netlists with and without physical cells, SPEF per corner, SDC per mode, scan chain description, and the table comparing each model's port timing with the flat timing; the text views are committed under `views/` and compared by sign-off |
 | `make regfile` | register file report on the final layout |
-| `make check-latency`, `check-reset-x`, `check-floorplan`, `check-scan`, `check-vt`, `check-clock`, `check-faults` | own checks |
+| `make check-latency`, `check-reset-x`, `check-floorplan`, `check-scan`, `check-vt`, `check-clock`, `check-scan-enable`, `check-faults` | own checks |
+| `make hold-buffers` | hold buffers by path class, clock gate and skew |
+| `make prove-row-zero` | k-induction proof that mutant survivor 111 is equivalent at the ports (about 6 minutes, outside CI) |
 | `make signoff` | everything to GDS, views and the register file report, then `signoff` and the own checks on the final layout (about 5 hours on 8 threads from a clean checkout in run r08, most of it the detailed route, 91 minutes at 26 GB, and the ECO with its new route, 127 minutes at 28 GB) |
 | `make model` | Murphi ordering models (outside CI) |
 | `make ci` | the landing checks |
