@@ -149,6 +149,21 @@ $(BUILD)/regfile/regfile.rpt: $(BUILD)/final/mxu.odb $(BUILD)/swap/mxu.spef flow
 	@mkdir -p $(@D)
 	$(OPENROAD) flow/regfile_report.tcl 2>&1 | tee $(@D)/regfile.log
 
+# Metal-only change on a copy of the final layout: spare cells rewired by
+# the change file, base layers checked unchanged
+ECO_PATCH ?= eco/cpl_tag_invert.tcl
+.PHONY: eco-metal
+eco-metal: $(BUILD)/eco_metal/check_base.log
+$(BUILD)/eco_metal/inputs.sha256: $(BUILD)/final/mxu.odb flow/eco_metal.tcl $(ECO_PATCH) flow/backend.tcl $(SETUP) $(SDC) FORCE ; $(stamp)
+$(BUILD)/eco_metal/mxu.odb: $(BUILD)/eco_metal/inputs.sha256
+	@mkdir -p $(@D)/reports
+	ECO_PATCH=$(ECO_PATCH) $(TIMED) $(OPENROAD) flow/eco_metal.tcl 2>&1 | tee $(@D)/eco_metal.log
+$(BUILD)/eco_metal/mxu.spef: $(BUILD)/eco_metal/mxu.odb
+$(BUILD)/eco_metal/check_base.log: $(BUILD)/eco_metal/mxu.odb eco/check_base.tcl
+	START_ODB=$(BUILD)/final/mxu.odb ECO_ODB=$< ECO_NETS=$(@D)/reports/changed_nets.txt \
+	  $(OPENROAD) eco/check_base.tcl > $@.new 2>&1 || (cat $@.new; false)
+	mv $@.new $@
+
 # =============================================================================
 # Models, bench and checks
 # =============================================================================

@@ -13,6 +13,15 @@ set stage_start [clock seconds]
 
 read_db $input_odb
 source flow/setup.tcl
+
+# The extracted wires come before the SDC: its port budgets refer to the
+# register whose clock arrival is nearest the mean, and that register is
+# chosen from the arrivals known when the SDC is read. In the other order
+# the r08 input read FF hold -21.4 ps where sign-off read -5.0 ps, and the
+# repair added 1,416 hold buffers where 63 served.
+foreach corner {slow fast} {
+  read_spef -corner $corner $input_spef
+}
 set ::clock_tree_built 1
 read_sdc flow/mxu_flow.sdc
 set_propagated_clock [all_clocks]
@@ -69,7 +78,6 @@ proc net_signatures {} {
 # Extracted timing before repair
 # =============================================================================
 
-read_extracted $input_spef
 foreach corner {slow fast} {
   puts $summary "routed, extracted:     [corner_summary $corner]"
   puts "eco: routed, extracted: [corner_summary $corner]"

@@ -1,0 +1,259 @@
+.. =============================================================================
+.. eco.rst  Timing ECO stage and metal-only changes
+.. =============================================================================
+
+=========================
+Andesite-MXU ECO Runbook
+=========================
+
+1 ECO Stage
+===========
+
+The ECO stage (``make eco``, ``flow/eco.tcl``) repairs the routed block on
+its extracted wires. It reads the route stage's database and SPEF, repairs
+slew, capacitance, setup and hold, and legalizes the new and resized cells
+around cells that stay where they are. It then destroys the wires of every
+signal net and routes the whole block again on its global routes (7,322 s
+at 8 threads and 28 GB in run r08), runs the antenna check, places fill,
+extracts and writes ``build/mxu/eco/mxu.odb`` and ``mxu.spef`` for the
+flavour swap stage. A layout with no miss is written unchanged.
+
+An incremental route of only the touched nets is the aim, for closure and
+for metal-only changes after release. It was built and run on a copy of the
+r08 input (sections 1.2 to 1.4) and still stops with DRT-1231 in its third
+pass, so the committed stage keeps the full route until that is solved.
+
+Each corner's SPEF is read before the SDC. The SDC places the ``op_*`` port
+budgets at the register whose clock arrival is nearest the mean, and it
+picks that register from the arrivals known when it is read. Read first, it
+saw only estimated clock wires and chose a register 46 ps earlier than
+sign-off's (run r08). In that order the stage also reads the FF hold miss
+on the r08 input as sign-off does (-5.0 ps), where the r08 run read -21.4 ps
+and added 1,416 hold buffers.
+
+1.1 Repair settings
+-------------------
+
+The stage repairs with the following settings.
+
+================================= ============ ===============================================
+Setting                           Value        Reason
+================================= ============ ===============================================
+Slew and capacitance margin       10%          new nets are timed on estimates, not extraction
+Setup margin                      5 ps         flavour swaps mend what is left
+Setup TNS repair                  100%         every failing endpoint
+Hold margin                       8 ps         every wire changes in the new route (2 ps when
+                                                only touched nets are routed again)
+Padding, new and resized cells    1 site       room for neighbours' pin access
+================================= ============ ===============================================
+
+In run r08 the new route took 4.7 ps of the 8 ps margin at FF.
+
+1.2 Cells that stay, incremental version
+----------------------------------------
+
+Every cell that keeps its master is set LOCKED for legalization and PLACED
+again after it, so only new and resized cells move. New cells join the
+region of their loads (``join_regions``). The stage records the master,
+location, orientation and status of every cell but fill before the repair,
+and compares them after legalization and again after fill. Any difference
+stops the stage. Fill is removed before the repair and placed again after
+routing, so fill cells change names and sizes where new cells went.
+
+1.3 Routing of the touched nets, incremental version
+----------------------------------------------------
+
+A net is touched when the set of its pins, their masters, locations or
+orientations changes. Its wires are destroyed and it gets a global route
+from the incremental global route. Every other net keeps its wires, with one
+exception given below.
+
+The detailed router's first pass works in windows of 7 GCells square
+(3.99 um, from the GCell grid's origin). It stops with DRT-1231 (``Pin ...
+does not have access point``) when it takes up an untouched net whose wire
+meets a pin in one window while every access point of that pin lies in
+another. Both pins named in run r07 are of that kind.
+
+=================================================== ============== ============== ============================
+Pin                                                 Window edge    Access point   Wire meets the pin at
+=================================================== ============== ============== ============================
+``u_opreg/g_register[1].value_q[69]$_DFF_P_/SE``    x = 51.870 um  x = 50.877 um  x = 51.849 to 51.902 um (M2)
+``u_store/g_entry[0].data_q[194]$_DFF_P_/D``        x = 127.680 um x = 127.701 um x = 127.670 to 127.701 um (M2)
+=================================================== ============== ============== ============================
+
+The stage therefore also destroys the wires of every untouched net with a
+pin whose own M1 to M3 wire reaches it inside a first-pass window that
+holds none of the pin's access points, and routes those nets again on their
+own global routes. Later passes shift their windows by whole GCells, and
+the third pass stopped in the same way on the SI pin named below, whose
+wire meets it at x = 116.850 um, the edge of a third-pass window, while its
+access point lies at x = 116.757 um. Extending the rule to every GCell edge
+would route 20,366 untouched nets again, a third of the block. The cause was found on a copy of the r08 ECO input (the routed
+database of run r06 with its SPEF), repaired as the stage repairs it (262
+cells changed, 500 nets touched), with the detailed route at 4 threads.
+
+============================================ ====================================================
+Experiment                                   Result
+============================================ ====================================================
+Untouched cells, before and after legalizing none moved or changed orientation or status
+Route, only the touched nets unrouted        DRT-1231 on the ``value_q[69]`` SE pin at 50% of
+                                             the first pass, as in run r07
+Same, untouched nets without global routes   the same stop on the same pin at 50%
+Same, window-edge nets unrouted as well      first two passes completed, DRT-1231 in the third
+                                             on ``u_store/g_entry[2].data_q[168]$_DFF_P_/SI``
+============================================ ====================================================
+
+Moved cells, fill and stale pin access are ruled out as causes: no cell
+moved, fill is absent during routing as it is in the route stage, and each
+attempt ran in a session of its own, which computed pin access afresh.
+
+Note that the first pass of the detailed route visits every window, however
+few nets are unrouted. On this input it took 2.7 CPU hours, against 3.3 for
+the first pass of the full route of run r08, and left about as many
+violations (29,953, mostly shorts and end-of-line keep-outs on M2 and M3).
+The second pass took another 2.7 CPU hours and left 3,739 violations,
+against 3.7 CPU hours and 8,562 violations in the full route.
+
+1.4 Figures
+-----------
+
+The following figures come from the run on the r08 ECO input described in
+section 1.3. The stage ran as written up to the detailed route. The
+detailed route ran on the same database in a session of its own and
+stopped with DRT-1231 in its third pass after 104 minutes (22.8 GB peak),
+so no figure after repair exists.
+
+======================================== ======================================================
+Figure                                   Value
+======================================== ======================================================
+SS before repair, extracted              setup +0.1 ps, hold +15.1 ps
+FF before repair, extracted              setup +250.5 ps, hold -5.0 ps (TNS -20.5 ps)
+Slew and capacitance misses before       607 (both corners)
+Cells added or resized                   262 (178 slew buffers, 21 resized, 63 hold buffers)
+Nets touched                             500
+Untouched nets routed at window edges    3,873
+Repair to global route                   219 s, 3.5 GB peak
+Pin access                               6 min at 4 threads
+First routing pass                       42 min at 4 threads, 21.1 GB peak, 29,953 violations
+Second routing pass                      41 min, 22.3 GB peak, 3,739 violations
+Third routing pass                       stopped at 50% by DRT-1231, 3,219 violations
+Slack, DRC markers after repair          not measured
+======================================== ======================================================
+
+2 Metal-Only Changes
+====================
+
+A metal-only change (``flow/eco_metal.tcl``) rewires spare cells on the
+final layout and changes nothing below the metal: no cell is added, removed
+or moved, and fill stays as it is. The change is a short Tcl file under
+``eco/``, named by ``ECO_PATCH``. The flow writes
+``build/mxu/eco_metal/mxu.odb`` and ``mxu.spef`` and the list of nets that
+received new wires, ``reports/changed_nets.txt``.
+
+2.1 Spare cells
+---------------
+
+Spare cells are placed in groups in each region and named
+``spare_<region>_<index>_<kind>``. Every input of a group is tied low by the
+group's own ``TIELOx1`` cell, ``spare_<region>_<index>_tie``, and every
+output is left open. A group holds the following kinds.
+
+====== =============== =====================
+Kind   Cell            Inputs
+====== =============== =====================
+flop   SDFHx1          CLK, D, SE, SI
+nand   NAND2x1         A, B
+nor    NOR2x1          A, B
+aoi    AOI22x1         A1, A2, B1, B2
+oai    OAI22x1         A1, A2, B1, B2
+inv    INVx2           A
+buf    BUFx4           A
+====== =============== =====================
+
+Layouts placed before spare cells existed get one group beside a named
+instance from ``eco/spare_cells.tcl``, which clears the fill next to it,
+legalizes the group there with every other cell locked, places fill again
+and routes the tie net.
+
+2.2 Change files
+----------------
+
+A change file is sourced by the flow after ``global_route
+-start_incremental``. It may use the block (``$block``), the odb commands and
+two procedures of the flow.
+
+===================== ==========================================================
+Procedure             Action
+===================== ==========================================================
+``take_spare K CELL`` returns the unused spare of kind K nearest to instance CELL
+``move_pin PIN NET``  moves an instance pin to NET, off a tie net if it was on one
+===================== ==========================================================
+
+A spare is unused while its output drives nothing. ``eco/cpl_tag_invert.tcl``
+inverts ``cpl_tag[0]``. The port buffer (``output7780``) then drives a new
+net, ``eco_cpl_tag_0``, into the nearest spare inverter, whose output drives
+the port's net. The flow stops if the change adds or removes a cell.
+
+Nets whose pins changed lose their wires and get incremental global routes.
+Untouched nets with a pin across a window edge from its access points
+(section 1.3), in the windows that the changed nets' global routes cross,
+are routed again as well and are listed with them. For ``cpl_tag[0]`` on a
+copy of r08's final layout with one spare group beside ``output7780``, the
+change touched three nets (``cpl_tag[0]``, ``eco_cpl_tag_0`` and the group's
+tie net), and 34 unchanged nets joined them. The flow then routes,
+runs the antenna check, extracts, reads the SDC after the SPEF and reports
+timing at both corners. It stops on a DRC marker or an antenna violation.
+
+2.3 Base layer check
+--------------------
+
+``eco/check_base.tcl`` compares the layout after a change with the layout
+before it. Every instance, fill included, must exist in both with the same
+master, location, orientation and placement status, and no instance may be
+added. Every net not named in the change's net list must keep its wire
+exactly. Any difference fails the check, and so does a missing input.
+
+::
+
+  START_ODB=build/mxu/final/mxu.odb ECO_ODB=build/mxu/eco_metal/mxu.odb \
+  ECO_NETS=build/mxu/eco_metal/reports/changed_nets.txt \
+  openroad -no_init -exit eco/check_base.tcl
+
+It was seen to fail on a copy of the routed database of run r06 in which
+``output7780`` had been moved by one site, and to pass on the unchanged
+database (365,592 instances, 61,456 routed nets, 12 s).
+
+::
+
+  check_base: changed: output7780 BUFx2_ASAP7_75t_L {2268 135540} R0 PLACED -> BUFx2_ASAP7_75t_L {2322 135540} R0 PLACED
+  Error: check_base.tcl, 107 check_base: 1 differences outside the named nets
+
+3 Status
+========
+
+The following parts were run, on copies of run r08's databases only.
+
+=============================================== ===================================================
+Part                                            Run
+=============================================== ===================================================
+ECO stage, repair to global route               yes, r08 input, see section 1.3
+ECO stage, detailed route                       two passes clean of DRT-1231, stopped by it in
+                                                the third
+ECO stage, antennas, fill and extraction        not run
+``eco/spare_cells.tcl`` up to the tie net route yes, on r08's final layout: 8 cells placed within
+                                                6.7 um of ``output7780``, 94 fill cells cleared
+``eco/spare_cells.tcl`` tie net route           not run
+``flow/eco_metal.tcl`` up to the detailed route yes, on the spare cell copy above: 3 nets
+                                                changed, 37 to route, base check passes
+``flow/eco_metal.tcl`` detailed route onwards   not run
+``flow/eco_metal.tcl``, no spare cells          yes, stops with no unused spare inverter
+``eco/check_base.tcl``                          yes, fails on one moved cell and on a missing
+                                                file, passes on an unchanged layout
+=============================================== ===================================================
+
+The incremental ECO route is therefore not yet proven to finish: the rule of
+section 1.3 covers the first pass, and a later pass can still stop on an
+untouched net. The committed stage routes the whole block again. The metal-only change of ``cpl_tag[0]`` has not been routed, and
+whether the router leaves the wires of every unnamed net in place during a
+metal-only change is not yet known. Sign-off of a metal-only change needs
+its own configuration with a ``[frozen]`` table against the final layout.
