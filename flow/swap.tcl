@@ -4,8 +4,8 @@
 
 # A swap between the L, R and SL flavours of a cell keeps its outline and its
 # pins, so the routed wires and their extraction stay valid, and no routing
-# is redone. The stage mends the last few picoseconds of setup that the ECO
-# stage's new route leaves.
+# is redone. The stage mends the last few picoseconds of setup and hold that
+# the ECO stage leaves.
 
 # INPUT_ODB and INPUT_SPEF read copies while the ECO stage is being redone
 set input_odb  build/mxu/eco/mxu.odb
@@ -115,7 +115,90 @@ for {set round 1} {$round <= 10 && [setup_slack slow] < $margin} {incr round} {
   }
   puts "swap: round $round moved [dict size $moves] cells, [corner_summary slow]"
 }
-step_time "swapped"
+step_time "setup swapped"
+
+# =============================================================================
+# Hold by slower flavours
+# =============================================================================
+
+# Paths under zero hold slack at the fast corner get each logic cell on
+# their data path one flavour slower (SL to L, L to R), where the cell's
+# worst setup path at the slow corner keeps hold_setup_reserve. A swap
+# needs no routing, so hold misses of a few ps do not need new buffers.
+set hold_setup_reserve 25.0
+
+proc slower_flavour {master} {
+  set name [$master getName]
+  if {[regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} slower]} {
+    return $slower
+  }
+  if {[regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_R} slower]} {
+    return $slower
+  }
+  return ""
+}
+
+proc setup_slack_through {inst} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq ""} continue
+    foreach path_end [find_timing_paths -through $pin -scenes slow -path_delay max] {
+      set worst [expr {min($worst, [sta::time_sta_ui [$path_end slack]])}]
+    }
+  }
+  return $worst
+}
+
+set hold_swaps 0
+for {set round 1} {$round <= 6 && [hold_slack fast] < 0} {incr round} {
+  set paths [find_timing_paths -scenes fast -path_delay min -group_path_count 2000 \
+               -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
+  # The path list is freed by the next path search, so the cells are
+  # collected before their setup paths are searched.
+  set candidates {}
+  foreach path_end $paths {
+    foreach pin [[$path_end path] pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || $iterm eq ""} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} {
+        continue
+      }
+      # The path's pins start in the launch clock's tree, whose cells stay
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        continue
+      }
+      dict set candidates [$inst getName] $inst
+    }
+  }
+  set path_count [llength $paths]
+  set moves {}
+  dict for {name inst} $candidates {
+    set slower [slower_flavour [$inst getMaster]]
+    if {$slower eq "" || [get_lib_cells -quiet */$slower] eq ""} {
+      continue
+    }
+    if {[setup_slack_through $inst] < $hold_setup_reserve} {
+      continue
+    }
+    dict set moves $name $slower
+  }
+  puts "swap: hold round $round, $path_count paths under zero at the fast corner"
+  if {[dict size $moves] == 0} {
+    break
+  }
+  dict for {name slower} $moves {
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$slower] 0]
+  }
+  incr hold_swaps [dict size $moves]
+  puts "swap: hold round $round moved [dict size $moves] cells, [corner_summary fast]"
+}
+puts $summary "hold swaps: $hold_swaps cells one flavour slower"
+step_time "hold swapped"
 
 # =============================================================================
 # Checks: only swaps, with the same outline and pins
@@ -165,10 +248,15 @@ foreach corner {slow fast} {
 set hold_after [expr {min([hold_slack slow], [hold_slack fast])}]
 
 # A swap to a faster flavour may take hold slack from paths through the
-# same cells: the stage fails if hold got worse below zero.
+# same cells, and a slower one setup slack: the stage fails if hold got
+# worse below zero or setup fell below zero.
 if {$hold_after < 0 && $hold_after < $hold_before} {
   close $summary
   error "swaps left hold at $hold_after ps, see $reports/summary.txt"
+}
+if {[setup_slack slow] < 0} {
+  close $summary
+  error "swaps left setup at [setup_slack slow] ps, see $reports/summary.txt"
 }
 
 write_db $out/mxu.odb

@@ -38,6 +38,9 @@ ac5cee6  ECO          n/a                                     n/a               
 65d1ea6  ECO          +0.5 ps   0.0 ps    +3.3 ps   n/a       0       61,672    8,183, r08, flow's extraction
 65d1ea6  swaps        +15.4 ps  0.0 ps    +3.3 ps   n/a       0       61,672    8,183, r08, 8 flavour swaps
 65d1ea6  sign-off     +15.0 ps  0.0 ps    +3.3 ps   n/a       0       61,672    8,183, r08, signoff 1.6d
+c049fd0  placement    +9.9 ps   0.0 ps    -8.2 ps   0         n/a     54,202    7,126, r09, with spares and tree of scan_en
+c049fd0  clock tree   +5.4 ps   0.0 ps    +0.1 ps   n/a       n/a     56,292    7,859 with tree, r09
+c049fd0  global route +5.0 ps   0.0 ps    0.0 ps    0         n/a                         r09, 0 slew misses
 ======== ============ ========= ========= ========= ========= ======= ========= =====================
 
 2 Records
