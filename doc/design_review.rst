@@ -68,7 +68,7 @@ The faults of the first review are listed below.
        beat is taken after the reset by the next LOAD.
      - medium
      - A compute reset discards ops and beats. The L2 side must be reset
-       with the compute domain or be idle (integration notes, section 2).
+       with the compute domain or be idle (integration notes, section 6.2).
      - ``reset_compute`` (mid-traffic, with an access in the first cycle
        after the reset)
    * - DR-6
@@ -153,3 +153,105 @@ plan as written and was fixed in the specification.
      - The out-of-range operand reads as zero, so the tile keeps its value,
        and the op is counted as illegal and completes.
      - ``ops``
+
+4 Review of the routed layout
+=============================
+
+The routed layout of run r08 was reviewed against the requirements, the
+sign-off report and the layout pictures. Each finding below names what was
+changed at its cause and the run or check that shows the result. Runs are
+described in the run records (runs/).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-1
+     - Slew was left to the ECO. ``scan_en`` (7,096 SE pins and every clock
+       gate) and the register file's one-hot selects reached detailed
+       routing unrepaired, and the ECO split them with buffers below the
+       register file fence: 178 pins over 320 ps at SS, worst 793 ps.
+     - high
+     - A scan enable tree is built at placement, one branch per region with
+       its buffers in the region of their loads. Slew and capacitance are
+       repaired with 20% margin at placement and 15% on global-route wires,
+       repeated after legalization until none is left, and detailed routing
+       does not start otherwise. Every stage puts a new buffer in the
+       region of its loads.
+     - Run r09: 0 slew and capacitance misses on global-route wires before detailed routing (runs/r09_closure.rst, section 4)
+   * - R-2
+     - scan_en's arrival and slew at the SE pins were never reported,
+       because sign-off holds it constant in each mode, and the tester's
+       hold-off at the mode change was not stated.
+     - medium
+     - An own report times scan_en from its port at SS and FF, and the
+       interface specification (section 9.1) states the hold-off.
+     - ``make check-scan-enable``, interface specification, section 9.1
+   * - R-3
+     - The twelve register-file clock gates sat together at the west end of
+       their region on one branch with no non-default rule. Register skew
+       was 83.8 ps at SS.
+     - medium
+     - Clock gates are cloned and placed at their registers, the trunk has a
+       double-width, double-spacing rule, and the specification (section 9)
+       sets a skew budget of 40 ps.
+     - ``make check-clock`` (fails above 40 ps), run r09: 49.6 ps at SS on estimated wires at the tree stage
+   * - R-4
+     - 7,805 hold buffers, 12.7% of the cells, 1,407 of them from the last
+       ECO. 6,110 sat on shift paths from QN to SI and 1,688 behind input
+       ports.
+     - medium
+     - Scan chains follow clock gate parts, and hold is repaired with no
+       margin beyond the SDC's 8 ps before routing and 2 ps in the ECO. The
+       specification (section 10.5) sets a hold-buffer budget.
+     - ``make hold-buffers``, run r09: 823 hold buffers at the tree stage
+   * - R-5
+     - The ECO routed the whole block again (127 minutes, 28 GB), and it
+       read the SDC before the SPEF, so its port budgets used the wrong
+       reference register.
+     - medium
+     - The ECO reads the SPEF before the SDC (on the r08 input: 262 cells changed instead of 1,615). The incremental route was built and stops with DRT-1231 at detailed-route window edges, so the stage still routes the whole block again. Open.
+     - ECO runbook (doc/eco.rst), section 1.3
+   * - R-6
+     - The south end of the channel between the banks stood empty while the
+       register file region was 64.6% full after routing and the most
+       congested place on the map.
+     - medium
+     - The register file region is sized for the growth seen after routing
+       at 55% and comes down into the channel between the bank columns, so
+       the array moves south.
+     - ``make check-floorplan`` (region density), run r09: 48.3% at placement
+   * - R-7
+     - No spare cells for metal-only changes after release.
+     - medium
+     - 71 groups of eight spare cells (flop, NAND2, NOR2, AOI22, OAI22,
+       inverter, buffer and a tie-low cell), about 1% of the cell area,
+       spread over the regions in proportion to their logic.
+     - ``make check-floorplan`` (spare cells), run r09: 568 spare cells in 71 groups
+   * - R-8
+     - The run records gave no worst paths, no slew list by net class and
+       no congestion map.
+     - low
+     - Each closure run records them, from ``scripts/worst_paths.py`` and
+       ``scripts/slew_classes.py`` on the sign-off output.
+     - runs/r09_closure.rst
+   * - R-9
+     - The mutant that sets ``row_zero`` on the follow-on rows of an OPA
+       survived at seed 3, and sign-off's proof stopped undecided.
+     - low
+     - No fix: the mutant is equivalent at the ports, because every reader
+       of the flag takes ``row_opa || row_zero`` of the same row. A
+       k-induction proof of the scheduler and row path shows it, and the same
+       proof fails on the mutant that clears the flag.
+     - ``make prove-row-zero`` (about 6 minutes, outside CI)
+   * - R-10
+     - The global-route overflow figure came from r06, not from the final
+       layout.
+     - low
+     - The final database's own global route gives the figure.
+     - ``flow/final.tcl``, on the final layout of each run
