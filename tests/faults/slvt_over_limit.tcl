@@ -10,7 +10,7 @@ set db    [ord::get_db]
 set cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$inst isPhysicalOnly] || [$inst isDoNotTouch]} continue
+  if {[$master isBlock] || [$inst isPhysicalOnly]} continue
   if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
   lappend cells $inst
 }
@@ -23,8 +23,10 @@ foreach inst $cells {
   }
 }
 
+# Spare cells are dont_touch and keep their flavour
 foreach inst $cells {
   if {$slvt >= $target} break
+  if {[$inst isDoNotTouch]} continue
   set name [[$inst getMaster] getName]
   if {![regsub {_ASAP7_75t_[LR]$} $name _ASAP7_75t_SL faster]} continue
   set master [$db findMaster $faster]
