@@ -58,6 +58,9 @@ The runs that decided something have a record of their own.
   run and the ECO attempt (r07).
 * ``r08_eco.rst``: the ECO with a full new route, the flavour swap stage
   and the sign-off run of the final layout.
+* ``r09_closure.rst``: the fixes of the review of r08 (scan enable tree,
+  clock gate clones, trunk rule, spare cells, taller register file region,
+  slew repaired before detailed routing), judged up to detailed routing.
 * ``r05_extracted.rst``: the first extracted timing and layout checks, on
   the placement of 85ec29a, and the wire estimate that followed.
 * ``cells.rst``: cells, flops and area by unit at each synthesis.
