@@ -96,3 +96,41 @@ and does not start detailed routing with a slew or capacitance miss left.
   global route, after repair:  0 slew and capacitance misses
 
 Overflow was 0 on every layer (usage M2 49.7%, M3 49.8%, M4 49.9%).
+
+5 Detailed route
+================
+
+The detailed route started from the global route above. It converged more
+slowly than the route of r06 on the r08 files: the violation counts after
+each pass are below, with r06's for comparison. The first two passes also
+shared the machine with another detailed route of 22 GB for about 80
+minutes, which slowed them.
+
+=========== ============ ============
+Pass        r06          r09
+=========== ============ ============
+0           32,265       41,835
+1           8,766        13,632
+2           7,680        12,780
+3           709          4,839
+=========== ============ ============
+
+The route had not finished when these records were written, so r09 has no
+extracted timing, ECO, sign-off or own-check figures on a routed layout. The
+cause of the slower convergence is not yet known. Candidates are the 111
+trunk nets at twice the width and spacing, the 48 clock gate parts and
+their branches inside the register file region, and the chains' scan-in
+and scan-out nets, which now cross the block once each.
+
+6 Not done
+==========
+
+* The ECO stage still routes the whole block again. The incremental route
+  stops with DRT-1231 at detailed-route window edges (ECO runbook, section
+  1.3), and the cause in the router is not solved.
+* Hold at FF after routing is not known for r09. Where a QN to SI hop
+  misses by a few ps and holds no logic cell, the flavour swap stage cannot
+  mend it, so the ECO must add buffers.
+* The hand-off views in ``views/`` are not yet built from a final layout of
+  these files, so sign-off's rebuilt items cannot pass until they are.
+* ``make signoff`` has not run from an empty build folder on these files.
