@@ -455,12 +455,13 @@ the 320 ps slew limit at SS, will move these times.
 ---------
 
 ``make views`` builds the hand-off views from the final layout into
-``build/mxu/views/``. The text views and the timing models are also
-committed under ``views/``, and sign-off compares each committed view with
-the one rebuilt from the checkout. The first line of each text view names
-the file, the view version and the commit it was built from. The committed
-views of run r08 come from a layout that is not signed off, because slew is
-still open (178 pins over 320 ps at SS). The table lists the files.
+``build/mxu/views/``. The text views and the timing models are to be
+committed under ``views/`` from the released layout, and sign-off compares
+each committed view with the one rebuilt from the checkout. The first line
+of each text view names the file, the view version and the commit it was
+built from. The figures below come from views built on the layout of run
+r08, which is not signed off, and none is committed yet. The table lists
+the files.
 
 ==================================== ========= ============================================
 File                                 Committed Contents
