@@ -30,6 +30,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* SDFL* ICG* DHL* DLL*}
 set_dont_use {SDFH*_ASAP7_75t_R SDFH*_ASAP7_75t_SL}
 
 source flow/backend.tcl
+source flow/flavour.tcl
 set_backend_rc
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
@@ -85,14 +86,27 @@ foreach corner {slow fast} {
 set misses [electrical_misses]
 puts $summary "routed, extracted:     $misses slew and capacitance misses"
 
-set clean [expr {[setup_slack slow] >= 0 && [setup_slack fast] >= 0 &&
-                 [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] min]] >= 0 &&
-                 [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]] >= 0 &&
-                 $misses == 0}]
+proc is_clean {misses} {
+  return [expr {[setup_slack slow] >= 0 && [setup_slack fast] >= 0 &&
+                [hold_slack slow] >= 0 && [hold_slack fast] >= 0 && $misses == 0}]
+}
 
-# A clean layout is written unchanged
-if {$clean} {
-  puts $summary "no repair needed"
+# Flavour swaps come first, since they need no routing: setup to a margin
+# of 5 ps, and hold where the slowed cell keeps 25 ps of setup. Slew and
+# capacitance misses need buffers or larger cells, which swaps do not give.
+set swaps 0
+if {![is_clean $misses]} {
+  incr swaps [swap_for_setup eco 5.0]
+  incr swaps [swap_for_hold eco 25.0]
+  foreach corner {slow fast} {
+    puts $summary "after $swaps swaps:    [corner_summary $corner]"
+    puts "eco: after $swaps swaps: [corner_summary $corner]"
+  }
+}
+
+# A clean layout is written with its routing unchanged
+if {[is_clean $misses]} {
+  puts $summary "no repair beyond $swaps flavour swaps needed"
   close $summary
   write_db $out/mxu.odb
   file copy -force $input_spef $out/mxu.spef
