@@ -198,7 +198,8 @@ described in the run records (runs/).
        was 83.8 ps at SS.
      - medium
      - Clock gates are cloned and placed at their registers, the trunk has a
-       double-width, double-spacing rule, and the specification (section 9)
+       double-spacing rule (double width was dropped after run r09, whose
+       detailed route it slowed to half speed), and the specification (section 9)
        sets a skew budget of 40 ps.
      - ``make check-clock`` (fails above 40 ps), run r09: 49.6 ps at SS on estimated wires at the tree stage
    * - R-4

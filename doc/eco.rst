@@ -16,7 +16,17 @@ around cells that stay where they are. It then destroys the wires of every
 signal net and routes the whole block again on its global routes (7,322 s
 at 8 threads and 28 GB in run r08), runs the antenna check, places fill,
 extracts and writes ``build/mxu/eco/mxu.odb`` and ``mxu.spef`` for the
-flavour swap stage. A layout with no miss is written unchanged.
+flavour swap stage.
+
+Before it adds or resizes any cell, the stage tries threshold-voltage swaps
+(``flow/flavour.tcl``), which keep each cell's outline and pins and so need
+no routing. Cells on paths under 5 ps of setup at SS move one flavour
+faster, and cells on paths under zero hold at FF one flavour slower where
+their setup at SS keeps 25 ps. A layout that is clean after the swaps is
+written with its routing as it was. Slew and capacitance misses always go
+to the repair below, since a swap does not mend them. On the r08 route
+input the swaps moved 2 cells and left the FF hold miss at -5.0 ps, so that
+input still needs the repair.
 
 An incremental route of only the touched nets is the aim, for closure and
 for metal-only changes after release. It was built and run on a copy of the

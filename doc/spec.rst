@@ -385,7 +385,9 @@ placed at the middle of its registers. The twelve register-file gates become
 48 parts of 64 registers each, so no gated branch crosses the region.
 
 The nets above the gates and the register leaves use a non-default rule of
-twice the width and twice the spacing on M4 to M7. Gate groups whose
+twice the spacing on M4 to M7, at the layers' own width. Every routing
+layer is rectangle-only, and a trunk at twice the width as well slowed
+detailed routing to half its speed (run r09). Gate groups whose
 registers are clocked more than 15 ps ahead of the median get delay buffers
 on their clock input.
 
