@@ -79,7 +79,18 @@ if {[regexp -nocase -line {^.*(error|could not|cannot|not found).*$} $stream_log
 
 # A global route of the final layout, for its overflow only; the table is
 # in the stage log. The database is already written, so the routes are not
-# kept.
+# kept. The global router skips every net that has wires, so the wires are
+# taken out of the session's copy first: without that it routed no net and
+# read 0 overflow on the layout of run r10.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -allow_congestion -verbose -congestion_report_file $final/congestion.rpt
