@@ -301,9 +301,9 @@ estimate_parasitics -placement
 # at twice the spacing on M4 to M7, which lowers their coupling, and with it
 # the skew between branches. The width stays the layers' own: every layer
 # of the kit is rectangle-only, and a double-width trunk in run r09 left
-# 876 rectangle-only markers and two to three times run r08's spacing and
-# short markers on M4 to M6 after the first detailed-route pass, which took
-# twice the CPU time of run r08's and converged far more slowly.
+# 876 rectangle-only markers and 3.4 times run r08's spacing markers on M4
+# to M6 after the first detailed-route pass, which took twice the CPU time
+# of run r08's and converged far more slowly.
 create_ndr -name clock_trunk -spacing {M4:M7 *2}
 set trunk_nets 0
 set frontier [list [$clock_port getNet]]
