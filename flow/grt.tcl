@@ -101,7 +101,8 @@ foreach corner {slow fast} {
 # =============================================================================
 
 # Slew and capacitance keep 15% margin on global-route wires for the step
-# to extracted ones. Hold has no margin beyond the SDC's uncertainty.
+# to extracted ones. Hold has no margin beyond the SDC's uncertainty
+# here; the input-port paths get theirs below.
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -repair_tns 100 -setup_margin 5
 repair_timing -hold
@@ -121,6 +122,30 @@ join_regions
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_hold.rpt
 estimate_parasitics -global_routing
+
+# Input-port paths get 6 ps of hold guard, and no other path gets any. In
+# run r10 every hold miss after extraction (5.1 ps at SS, 4.4 ps at FF,
+# with the parasitics read before the SDC) was on an input-port path: two
+# scan-in paths and the register port's write data. Their budget counts
+# from the mean clock arrival, so they lose hold wherever extraction moves
+# the capture register's clock later against that mean, which no
+# register-to-register path sees. The guard is set by the minimum input
+# delay, and the SDC is read again without it once hold is repaired.
+set ::port_hold_guard 6
+read_sdc flow/mxu_flow.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+puts "grt: hold with the port guard: [corner_summary fast]"
+global_route -start_incremental
+repair_timing -hold
+join_regions
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_ports.rpt
+unset ::port_hold_guard
+read_sdc flow/mxu_flow.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+step_time "port hold guarded"
 
 # Legalization and the new routes of repaired nets leave a few long select
 # nets of the register file over the slew limit (25 pins in r09), so slew

@@ -53,10 +53,15 @@ source /opt/signoff/sdc.tcl
 # Decoded op and completion, clk
 # =============================================================================
 
+# The global-route stage times the input ports' minimum delay with a few
+# ps of guard (::port_hold_guard, see the flow's global-route stage) while
+# it repairs hold; sign-off, the views and every other stage read 0.
+set port_min [expr {[info exists ::port_hold_guard] ? -$::port_hold_guard : 0}]
+
 set outside [at_mean_arrival clk]
 
 set_input_delay  {*}$outside -max 445 [get_ports {op_valid op_data[*]}]
-set_input_delay  {*}$outside -min 0   [get_ports {op_valid op_data[*]}]
+set_input_delay  {*}$outside -min $port_min   [get_ports {op_valid op_data[*]}]
 set_output_delay {*}$outside -max 445 [get_ports {op_ready cpl_valid cpl_tag[*]}]
 set_output_delay {*}$outside -min 0   [get_ports {op_ready cpl_valid cpl_tag[*]}]
 
@@ -65,7 +70,7 @@ set_output_delay {*}$outside -min 0   [get_ports {op_ready cpl_valid cpl_tag[*]}
 # =============================================================================
 
 set_input_delay  {*}$outside -max 555 [get_ports {l2_fill_valid l2_fill_data[*] l2_store_ready}]
-set_input_delay  {*}$outside -min 0   [get_ports {l2_fill_valid l2_fill_data[*] l2_store_ready}]
+set_input_delay  {*}$outside -min $port_min   [get_ports {l2_fill_valid l2_fill_data[*] l2_store_ready}]
 set_output_delay {*}$outside -max 555 [get_ports {l2_fill_ready l2_store_valid l2_store_data[*]}]
 set_output_delay {*}$outside -min 0   [get_ports {l2_fill_ready l2_store_valid l2_store_data[*]}]
 
@@ -82,7 +87,7 @@ for {set chain 0} {$chain < 15} {incr chain} {
 }
 
 set_input_delay  {*}$outside -max 445 $chain_inputs
-set_input_delay  {*}$outside -min 0   $chain_inputs
+set_input_delay  {*}$outside -min $port_min   $chain_inputs
 set_output_delay {*}$outside -max 445 $chain_outputs
 set_output_delay {*}$outside -min 0   $chain_outputs
 
@@ -93,12 +98,12 @@ set_output_delay {*}$outside -min 0   $chain_outputs
 set outside [at_mean_arrival cfg_clk]
 
 set_input_delay  {*}$outside -max 2200 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set_input_delay  {*}$outside -min 0    [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay  {*}$outside -min $port_min    [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set_output_delay {*}$outside -max 2200 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$outside -min 0    [get_ports {reg_ack reg_rdata[*]}]
 
 set_input_delay  {*}$outside -max 2200 [get_ports {scan_in[15]}]
-set_input_delay  {*}$outside -min 0    [get_ports {scan_in[15]}]
+set_input_delay  {*}$outside -min $port_min    [get_ports {scan_in[15]}]
 set_output_delay {*}$outside -max 2200 [get_ports {scan_out[15]}]
 set_output_delay {*}$outside -min 0    [get_ports {scan_out[15]}]
 

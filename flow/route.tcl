@@ -34,7 +34,10 @@ if {![grt::have_routes]} {
 # Detailed route
 # =============================================================================
 
-set_thread_count 8
+# Detailed routing is most of the flow's time (r10: 22.9 CPU hours in
+# 17 passes) and runs alone, so it takes 14 of the machine's 15 cores; the
+# count stays fixed, since a run repeats exactly only at the same count.
+set_thread_count 14
 detailed_route \
   -output_drc           $reports/drc.rpt \
   -drc_report_iter_step 10 \
