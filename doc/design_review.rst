@@ -207,8 +207,10 @@ described in the run records (runs/).
        ECO. 6,110 sat on shift paths from QN to SI and 1,688 behind input
        ports.
      - medium
-     - Scan chains follow clock gate parts, and hold is repaired with no
-       margin beyond the SDC's 8 ps before routing and 2 ps in the ECO. The
+     - Scan chains follow clock gate parts. Hold is repaired with no
+       margin beyond the SDC's 8 ps before routing, but for 6 ps on
+       input-port paths at global route (their misses after extraction in
+       run r10), and with 8 ps in an ECO that routes again. The
        specification (section 10.5) sets a hold-buffer budget.
      - ``make hold-buffers``, run r09: 823 hold buffers at the tree stage
    * - R-5

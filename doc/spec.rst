@@ -471,9 +471,13 @@ register's hold time plus that uncertainty.
 
 The budget is 300 hold buffers per 1,000 flops, and at most 20 per 1,000 on
 functional paths between registers. The flow repairs hold with no margin
-beyond the SDC's uncertainty before routing and with 2 ps in the ECO, which
-sees the extracted wires. ``make hold-buffers`` counts them by class on the
-final layout.
+beyond the SDC's uncertainty before routing, except on input-port paths,
+which get 6 ps at global route. In run r10 those paths were the only hold
+misses after extraction (up to 5.1 ps), because their budget counts from
+the mean clock arrival, which the capture register's clock leaves when
+extraction moves it. An ECO that routes the block again repairs with 8 ps,
+since every wire changes. ``make hold-buffers`` counts the buffers by class
+on the final layout.
 
 10.6 Spare cells
 ----------------

@@ -13,7 +13,7 @@ Run r10 takes the placement of run r09 (files of c049fd0, whose placement
 inputs are unchanged since) and builds the clock tree, global route and
 detailed route again with the files of e6eb053 on 8 threads. The one change
 is the trunk rule of the clock tree. The ECO stage was not run on it (section
-6). Every timing figure rests on the bank's typical-only Liberty view, so
+4). Every timing figure rests on the bank's typical-only Liberty view, so
 each slack is an estimate.
 
 2 Cause of the slow detailed route of r09
@@ -126,3 +126,16 @@ asks for, first read 0 overflow from 0 routed nets: the global router skips
 nets that have wires. The stage now takes the wires out of its own copy
 first. On the layout of section 4 with its 10 swaps, it routed 57,445 nets
 with 0 overflow, at 50.5% usage on M2 and 50.2% on M3 and M4.
+
+6 Next run
+==========
+
+The misses of section 4 follow from the port budgets. An input port's
+minimum delay counts from the mean clock arrival, so its path loses hold
+wherever extraction makes the capture register's clock later than the mean,
+which no register-to-register path sees. The global-route stage therefore
+repairs hold once more with the minimum input delay 6 ps lower, on
+input-port paths only, and then reads the SDC again without it. Run r11
+builds the block with that change, with the files of efc970a, by one
+``make signoff`` from an empty build folder. Its placement and tree inputs
+are those of this run, and its detailed route uses 14 threads.

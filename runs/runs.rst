@@ -41,6 +41,8 @@ ac5cee6  ECO          n/a                                     n/a               
 c049fd0  placement    +9.9 ps   0.0 ps    -8.2 ps   0         n/a     54,202    7,126, r09, with spares and tree of scan_en
 c049fd0  clock tree   +5.4 ps   0.0 ps    +0.1 ps   n/a       n/a     56,292    7,859 with tree, r09
 c049fd0  global route +5.0 ps   0.0 ps    0.0 ps    0         n/a                         r09, 0 slew misses
+e6eb053  global route +4.6 ps   0.0 ps    0.0 ps    0         n/a                         r10, trunk at double spacing only
+e6eb053  detail route +36.2 ps  0.0 ps    -4.4 ps   n/a       0       56,564    7,893, r10, extracted, wires read first
 ======== ============ ========= ========= ========= ========= ======= ========= =====================
 
 2 Records
@@ -61,6 +63,9 @@ The runs that decided something have a record of their own.
 * ``r09_closure.rst``: the fixes of the review of r08 (scan enable tree,
   clock gate clones, trunk rule, spare cells, taller register file region,
   slew repaired before detailed routing), judged up to detailed routing.
+* ``r10_route.rst``: the trunk rule at double spacing only, the routed
+  layout of the r09 placement, the hotspot of the last route passes and
+  the hold misses of input-port paths.
 * ``r05_extracted.rst``: the first extracted timing and layout checks, on
   the placement of 85ec29a, and the wire estimate that followed.
 * ``cells.rst``: cells, flops and area by unit at each synthesis.
