@@ -37,6 +37,31 @@ proc step_time {name} {
   puts [format "grt: %-28s at %5d s" $name [expr {[clock seconds] - $::stage_start}]]
 }
 
+# Legalization with a second try. In the first try of run r11, two wire
+# buffers that repair put in the ports region (67% full) found no free site
+# within the placer's default reach of 500 sites and 100 rows, and the stage
+# stopped. The cells that fail are listed, and the second try reaches
+# across the region.
+proc legalize {} {
+  set log $::reports/legalize.log
+  if {![catch {tee -file $log detailed_placement}]} {
+    return
+  }
+  set block [ord::get_db_block]
+  set channel [open $log]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {DPL-0035\]\s+(\S+)} $line -> name]} {
+      set inst  [$block findInst $name]
+      set group [$inst getGroup]
+      lassign [$inst getLocation] x y
+      puts [format "grt: not legalized: %s %s at %.2f %.2f um in %s" $name [[$inst getMaster] getName] \
+        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [expr {$group eq "NULL" ? "no region" : [$group getName]}]]
+    }
+  }
+  close $channel
+  detailed_placement -max_displacement {2000 400}
+}
+
 # Overflow markers of a congestion report, counted by layer and by unit
 # region, so a failed global route says where it failed
 proc congestion_summary {file} {
@@ -111,7 +136,7 @@ step_time "repaired"
 # Repair buffers are legalized and their nets routed again
 global_route -start_incremental
 join_regions
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 estimate_parasitics -global_routing
 
@@ -119,7 +144,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -hold
 join_regions
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $reports/congestion_hold.rpt
 estimate_parasitics -global_routing
 
@@ -139,7 +164,7 @@ puts "grt: hold with the port guard: [corner_summary fast]"
 global_route -start_incremental
 repair_timing -hold
 join_regions
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $reports/congestion_ports.rpt
 unset ::port_hold_guard
 read_sdc flow/mxu_flow.sdc
@@ -158,7 +183,7 @@ for {set round 1} {$round <= 3 && [electrical_misses] > 0} {incr round} {
   global_route -start_incremental
   repair_design -slew_margin 15 -cap_margin 15
   join_regions
-  detailed_placement
+  legalize
   global_route -end_incremental -congestion_report_file $reports/congestion_electrical.rpt
   estimate_parasitics -global_routing
 }
