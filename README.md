@@ -27,14 +27,19 @@ layout: clock skew and scan enable slew. The RTL is frozen at 01d8d9e, and
 the outline is fixed at 158.76 x 158.76 um. Every timing figure rests on
 the bank's typical-only Liberty view, so it is an estimate.
 
-Run r09 rebuilds the layout with the fixes of the review of r08 (design
-review, section 4): a scan enable tree built at placement, clock gates
-cloned and placed at their registers, a trunk rule, scan chains grouped by
-gate, spare cells, a taller register file region, and slew repaired on
-global-route wires before detailed routing. It reached detailed routing
-with setup +5.0 ps at SS, hold 0.0 ps at FF, no overflow and no slew or
-capacitance miss (`runs/r09_closure.rst`). Its figures after routing and
-its sign-off are not in this table yet.
+Runs r09 and r10 rebuilt the layout with the fixes of the review of r08
+(design review, section 4): a scan enable tree built at placement, clock
+gates cloned and placed at their registers, a trunk rule at double
+spacing, scan chains grouped by gate, spare cells, a taller register file
+region, and slew repaired on global-route wires before detailed routing.
+The routed layout of r10 has 0 DRC markers, setup +36.2 ps at SS and hold
+-4.4 ps at FF on extracted wires (input-port paths only), 929 hold buffers
+and a register skew of 50.8 ps at SS, over the 40 ps budget
+(`runs/r10_route.rst`). Run r11 (`runs/r11_release.rst`) adds a hold
+guard on input-port paths at global route and is built by `make signoff`
+from an empty build folder. The table keeps the r08 sign-off figures until
+a later layout is signed off, and names the newer runs where they measured
+a figure.
 
 Figures are from run r08 (files of 65d1ea6, RTL of 01d8d9e) unless the table names another.
 
@@ -45,18 +50,18 @@ Figures are from run r08 (files of 65d1ea6, RTL of 01d8d9e) unless the table nam
 | Slew | 320 ps | 178 pins over at SS, worst 793 ps on register file SE pins (pending) | r08, 65d1ea6 |
 | Static IR drop per rail | at most 3% (2% for the block) | VDD 0.59%, VSS 0.73% | r08, sign-off |
 | Power, sustained workload at TT | none set | 39.4 mW | r08, sign-off |
-| Clock skew over the clk registers | 40 ps at SS (specification, section 9) | 83.8 ps at SS (sign-off), 89.5 ps (`make check-clock`); r09 at the tree stage 49.6 ps | r08; r09 |
+| Clock skew over the clk registers | 40 ps at SS (specification, section 9) | 83.8 ps at SS (sign-off), 89.5 ps (`make check-clock`); r10 routed 50.8 ps at SS, 30.8 ps at FF (route stage report) | r08; r10 |
 | Port skew, clk | 55.6 ps | 42.5 ps at SS | r08, sign-off |
 | Clock insertion delay, clk | 400 ps (specification, section 9) | 358.8 ps at SS | r08, `make check-clock` |
-| Hold buffers | 300 per 1,000 flops (specification, section 10.5) | 7,805 (1,100 per 1,000 flops); r09 at the tree stage 823 | r08, `make hold-buffers`; r09 |
-| Spare cells | about 1% of cell area | none; r09 568 cells in 71 groups, 73.5 um2 | r08; r09 |
+| Hold buffers | 300 per 1,000 flops (specification, section 10.5) | 7,805 (1,100 per 1,000 flops); r10 routed 929 (130 per 1,000 registers) | r08, `make hold-buffers`; r10 route stage |
+| Spare cells | about 1% of cell area | none; r09 and r10 568 cells in 71 groups, 73.5 um2 | r08; r09 |
 | Issue to first row write into a bank | at most 8 cycles | 6 cycles | 01d8d9e, `make check-latency` |
 | Sustained workload | at most 9 cycles per OPA | 8.57 | r08 sign-off |
-| Cells | about 52,000 | 52,034 after synthesis, 61,672 routed | r08 |
+| Cells | about 52,000 | 52,034 after synthesis, 61,672 routed; r10 56,564 routed | r08; r10 |
 | Utilization at the floorplan | 56% | 55.97% | 01d8d9e, `make check-floorplan` |
 | Aspect ratio, outline | at most 1.3, fixed at freeze | 1.0, 158.76 x 158.76 um | 01d8d9e |
 | SLVT share of cells | at most 25% | 0.17% | r08, `make check-vt` |
-| Global route overflow | 0 | 0 | r06 (the last full global route); r09 0 before detailed routing |
+| Global route overflow | 0 | 0; r10 routed layout 0 (the final stage's global route, 57,445 nets) | r06; r10 |
 | DRC, LVS | clean | pass | r08 sign-off |
 | Scan chains | every chain shifts clean | 16 chains, 7,096 flops, 0 wrong bits | r08, `make check-scan` |
 | Sign-off | SIGNOFF PASS | OPEN: electrical (slew, in `signoff/pending`), 28 checks pass | r08, `runs/signoff.csv` |
@@ -106,7 +111,7 @@ a line of passed and failed steps. It takes about 25 minutes on 8 threads.
 | `make check-latency`, `check-reset-x`, `check-floorplan`, `check-scan`, `check-vt`, `check-clock`, `check-scan-enable`, `check-faults` | own checks |
 | `make hold-buffers` | hold buffers by path class, clock gate and skew |
 | `make prove-row-zero` | k-induction proof that mutant survivor 111 is equivalent at the ports (about 6 minutes, outside CI) |
-| `make signoff` | everything to GDS, views and the register file report, then `signoff` and the own checks on the final layout (about 5 hours on 8 threads from a clean checkout in run r08, most of it the detailed route, 91 minutes at 26 GB, and the ECO with its new route, 127 minutes at 28 GB) |
+| `make signoff` | everything to GDS, views and the register file report, then `signoff` and the own checks on the final layout (about 5 hours on 8 threads from a clean checkout in run r08, most of it the detailed route, 91 minutes at 26 GB, and the ECO with its new route, 127 minutes at 28 GB; the detailed route of r10 alone took 3.8 hours) |
 | `make model` | Murphi ordering models (outside CI) |
 | `make ci` | the landing checks |
 
