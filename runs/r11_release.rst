@@ -83,3 +83,56 @@ the next round found, and the stage ended with none.
 Setup at SS is 4.1 ps below r10's +4.6 ps at the same stage. In r10 the
 detailed route and extraction gained 31.6 ps of setup over the global-route
 figure, so the route was started.
+
+3 Detailed route
+================
+
+The detailed route ran on 14 threads. Its first passes left about as many
+markers as the route of r10, which ran on 8, but took far more CPU time,
+so that the wall time did not fall. The following table compares them.
+
+============ ========== ========== ========== ========== ============================
+Pass         0          1          2          3          Source
+============ ========== ========== ========== ========== ============================
+r10 markers  39,057     11,092     9,526      2,353      8 threads
+r11 markers  38,416     11,382     10,024     2,525      14 threads
+r11 wall     46.7 min   63.4 min   50.9 min   43.9 min
+r11 CPU      9.6 h      13.3 h     10.6 h     7.2 h
+============ ========== ========== ========== ========== ============================
+
+The first pass of r10 took 3.5 CPU hours, and the whole route of r10 22.9,
+so on this machine the route's CPU time grows with the thread count faster
+than its wall time falls. The later passes, with a few hundred markers
+each, ran mostly on one thread for about 13 minutes each.
+
+============ ======= ======= ======= ======= ======= ======= =======
+Pass         4       5       6       7       8       9       10
+============ ======= ======= ======= ======= ======= ======= =======
+r10 markers  1,379   997     775     565     463     228     53
+r11 markers  1,313   831     674     496     368     226     97
+r11 wall     18 min  12 min  10 min  9 min   13 min  14 min  14 min
+============ ======= ======= ======= ======= ======= ======= =======
+
+The run was stopped in pass 11 with 97 markers left, after 5 hours 5
+minutes of detailed routing, so r11 has no routed layout and nothing after
+the detailed route was built. Its global-route database (setup +0.5 ps at
+SS, hold +0.2 ps at FF, 0 overflow, 0 slew misses) stands for the next
+detailed route. Because r10 routed the same placement and tree to 0
+markers in 3.8 hours on 8 threads, 8 threads is the better setting for
+it; the stage's count was left at 14 so that this record matches the
+files that ran.
+
+4 Open
+======
+
+The following remain open from this run.
+
+* The ECO, final layout, views, sign-off and the records of the review's
+  findings R-1, R-2 and R-8 on a final layout.
+* Whether the input-port guard leaves the ECO nothing to add.
+* The tail of the route in the east end of the register file region
+  (run r10, section 3). All 97 markers after pass 10 of this run lie
+  between x = 126.7 and 138.0 um and y = 99.1 and 104.2 um, inside the
+  place where r10's last markers lay. They are end-of-line keep-out (36),
+  metal spacing (19), recheck (16), short (11) and cut markers, 34 of
+  them on M3 and the rest on M2 and M4 to M6.

@@ -36,10 +36,14 @@ The routed layout of r10 has 0 DRC markers, setup +36.2 ps at SS and hold
 -4.4 ps at FF on extracted wires (input-port paths only), 929 hold buffers
 and a register skew of 50.8 ps at SS, over the 40 ps budget
 (`runs/r10_route.rst`). Run r11 (`runs/r11_release.rst`) adds a hold
-guard on input-port paths at global route and is built by `make signoff`
-from an empty build folder. The table keeps the r08 sign-off figures until
-a later layout is signed off, and names the newer runs where they measured
-a figure.
+guard on input-port paths at global route and was built by `make signoff`
+from an empty build folder. It reached detailed routing with setup +0.5 ps
+at SS, hold +0.2 ps at FF, no overflow and no slew miss, and was stopped in
+pass 11 of the detailed route with 97 markers left, so it has no routed
+layout. No layout after r08 has been signed off, and no hand-off view is
+committed yet, so sign-off's rebuilt items fail until one is. The table
+keeps the r08 sign-off figures and names the newer runs where they
+measured a figure.
 
 Figures are from run r08 (files of 65d1ea6, RTL of 01d8d9e) unless the table names another.
 
