@@ -35,9 +35,12 @@ if {![grt::have_routes]} {
 # =============================================================================
 
 # Detailed routing is most of the flow's time (r10: 22.9 CPU hours in
-# 17 passes) and runs alone, so it takes 14 of the machine's 15 cores; the
-# count stays fixed, since a run repeats exactly only at the same count.
-set_thread_count 14
+# 17 passes on 8 threads). It runs on 8 threads: on 14 (run r11's first
+# route) pass 0 took 9.6 CPU hours and 46.7 min of wall time against 3.5
+# CPU hours on 8, and the late passes, with a few hundred markers in one
+# small area, run on one thread whatever the count. The count stays fixed,
+# since a run repeats exactly only at the same count.
+set_thread_count 8
 detailed_route \
   -output_drc           $reports/drc.rpt \
   -drc_report_iter_step 10 \
