@@ -122,7 +122,89 @@ markers in 3.8 hours on 8 threads, 8 threads is the better setting for
 it; the stage's count was left at 14 so that this record matches the
 files that ran.
 
-4 Open
+5 Clock skew at the tree
+========================
+
+The tree of r11 (the same as r10's) clocks the 7,052 ``clk`` registers
+between 272.9 and 322.5 ps at SS on placement wires, a skew of 49.6 ps
+against the specification's budget of 40 ps. The arrivals were read per
+register from the tree stage's database and grouped by the clock gate
+above each register. Of the 7,052 registers, 6,975 lie between 272.9 and
+309.9 ps. The 77 later ones sit behind five cloned gates of the array and
+one leaf of spare flops.
+
+=============================================== ========= ==================
+Branch                                          Registers Arrival at SS
+=============================================== ========= ==================
+``u_array/g_column[1].u_gate_product`` clone 2  32        321.0 to 322.5 ps
+``u_array/g_column[0].u_gate_product`` clone 2  16        318.7 to 319.0 ps
+``u_array/g_column[1].u_gate_b`` clone 1        8         316.8 to 318.0 ps
+spare flops on ``clkbuf_leaf_56_clk_regs``      3         315.0 to 315.8 ps
+``u_array/u_gate_a`` clone 2                    15        310.0 to 312.6 ps
+``u_array/g_column[7].u_gate_b`` clone 1        3         310.0 to 310.3 ps
+=============================================== ========= ==================
+
+The clock path of the latest register shows the cause. The tree builder
+treats each gate's CLK pin as a sink and, to allow for the gated branch
+below, puts delay buffers above gates (24 in this tree, CTS-0036). The
+latest gate hangs below three of them and a leaf buffer, so its CLK pin
+sees 230 ps where the gate of a typical array column sees 188 ps.
+
+::
+
+  delaybuf_16_clk/Y (BUFx16f_ASAP7_75t_L)     155.87
+  delaybuf_15_clk/Y (BUFx16f_ASAP7_75t_L)     181.95
+  clkbuf_leaf_0_clk/Y (BUFx8_ASAP7_75t_L)     207.97
+  delaybuf_14_clk/Y (BUFx16f_ASAP7_75t_L)     229.64
+  u_array/g_column[1].u_gate_product/u_icg_part2/GCLK (ICGx1_ASAP7_75t_L)  251.75
+  ...
+  u_array/g_column[1].product_q[1][10]$_DFF_P_/CLK                          297.26
+
+(The path is the early arrival of the report; the skew figures use the
+mean of early and late, as the check does.) The spare flops lie at the
+south edge (y = 10.8 um) on a leaf whose input wire is 21.7 ps long, with
+78.7 ps of slew at the leaf.
+
+Six variants of the tree stage were tried on copies of the placement, in
+a work tree of their own, and none is committed. The figures are taken
+after the gate balance, before timing repair. In the last three, a branch
+more than the given tolerance behind the median branch is moved to the
+tree net in reach whose arrival puts it nearest the median, and one
+more than 10 ps ahead (8 ps in the last two) gets delay buffers.
+
+================================================= ========== =====================================================================
+Tree stage variant                                Skew at SS Note
+================================================= ========== =====================================================================
+As committed                                      49.9 ps    272.6 to 322.5 ps
+``-delay_buffer_derate 0`` or ``-balance_levels`` 49.9 ps    the same tree
+``-no_insertion_delay``                           101.8 ps   gated branches 279.7 to 307.0 ps, ungated registers 205.2 to 227.8 ps
+Same, ungated registers behind open gates         (38.7 ps)  6,814 registers only, see below
+Moved at 15 ps behind, within 30 um               44.6 ps    22 moved, spare-flop leaf left at 315.8 ps
+Moved at 12 ps behind, within 60 um               40.6 ps    40 moved, their new nets' load makes others late
+Moved at 12 ps, within 30 um, undone if worse     49.3 ps    30 moved, 2 undone, spare-flop leaf at 320.1 ps
+================================================= ========== =====================================================================
+
+The builder's delay buffers cause the late tail. Without them the gated
+branches lie within 27.3 ps, and only the ungated registers, which then
+join the tree 75 ps early, are out of line. In the fourth variant the 270
+ungated registers (109 in the row path, 69 in the scheduler, the reset
+synchronizers and the spare flops) were put behind 22 clock gates whose
+enable and test enable are tied high, one for each group of registers
+within 36 um in a region, placed at their registers as the gate clones
+are. Its figure is not valid. The timer gave the 238 registers behind the
+open gates no ``clk`` arrival at all, so the skew of 38.7 ps counts only
+the other 6,814, and the whole stage stopped at the bank taps on one of
+them. Why the clock does not pass a gate whose enables are both tied was
+not found. Moving branches after the tree gains little, because each move
+changes the load of the net it joins.
+
+The next tree therefore builds without the builder's insertion delay and
+gives the ungated registers a branch of their own whose delay matches the
+gated ones, for example by open gates whose enables the timer sees as
+logic rather than tie cells, checked by the register count of the skew
+report.
+
+6 Open
 ======
 
 The following remain open from this run.
