@@ -1,0 +1,291 @@
+# =============================================================================
+# eco_route.tcl  Route changed nets with every other wire held
+# =============================================================================
+
+# The changed nets are routed in a scratch session read from DEF, in which
+# every other signal net is special and its wires are fixed shapes. The
+# router can neither move nor rip up special wires. Held nets were made
+# special on a DEF because the same edit on a block read from an .odb
+# crashed on sky130hd.
+
+# =============================================================================
+# Wire shapes
+# =============================================================================
+
+proc eco_route_opcodes {} {
+  set names {}
+  foreach name {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA RECT ITERM BTERM RULE END_DECODE} {
+    dict set names [set ::odb::dbWireDecoder_$name] $name
+  }
+  return $names
+}
+
+# Patches of a DEF by net, as def_patches.py lists them
+proc eco_route_read_patches {file} {
+  set patches {}
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    set fields [split $line \t]
+    dict lappend patches [lindex $fields 0] [lrange $fields 1 end]
+  }
+  close $channel
+  return $patches
+}
+
+# A wire's shapes in a form that compares exactly: {layer x1 y1 x2 y2} for
+# segments and patches, {via name x y} for vias. The decoder gives a patch
+# but not its offsets, which come from the DEF's list in the same order.
+proc eco_route_wire_shapes {net patches} {
+  set opcodes [eco_route_opcodes]
+  set wire    [$net getWire]
+  set shapes  {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer   ""
+  set point   {}
+  set index   0
+  while {[set code [dict get $opcodes [$decoder next]]] ne "END_DECODE"} {
+    switch $code {
+      PATH {
+        set layer [[$decoder getLayer] getName]
+        set point {}
+      }
+      JUNCTION - SHORT - VWIRE {
+        error "eco_route: [$net getName] has a wire branch ($code), which the copy does not handle"
+      }
+      POINT - POINT_EXT {
+        if {$point ne ""} {
+          set shape [$wire getShape [$decoder getJunctionId]]
+          lappend shapes [list [[$shape getTechLayer] getName] \
+                            [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+        set point [lrange [$decoder getPoint] 0 1]
+      }
+      TECH_VIA {
+        lappend shapes [list via [[$decoder getTechVia] getName] {*}$point]
+      }
+      VIA {
+        lappend shapes [list via [[$decoder getVia] getName] {*}$point]
+      }
+      RECT {
+        lassign [lindex $patches $index] patch_layer x y dx1 dy1 dx2 dy2
+        if {$patch_layer ne $layer || [list $x $y] ne $point} {
+          error "eco_route: patch $index of [$net getName] is at $patch_layer $x $y in the DEF and $layer $point in the block"
+        }
+        lappend shapes [list $layer [expr {$x + min($dx1, $dx2)}] [expr {$y + min($dy1, $dy2)}] \
+                                    [expr {$x + max($dx1, $dx2)}] [expr {$y + max($dy1, $dy2)}]]
+        incr index
+      }
+    }
+  }
+  if {$index != [llength $patches]} {
+    error "eco_route: [$net getName] has $index patches in the block and [llength $patches] in the DEF"
+  }
+  return [lsort $shapes]
+}
+
+# Shapes of every routed signal net outside the given set
+proc eco_route_held_shapes {block changed patches_file} {
+  set patches [eco_route_read_patches $patches_file]
+  set shapes  {}
+  foreach net [$block getNets] {
+    if {[dict exists $changed [$net getName]] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set own {}
+    if {[dict exists $patches [$net getName]]} {
+      set own [dict get $patches [$net getName]]
+    }
+    dict set shapes [$net getName] [eco_route_wire_shapes $net $own]
+  }
+  return $shapes
+}
+
+# Held nets whose shapes differ between two sets, named in the log
+proc eco_route_compare {label before after} {
+  set differences 0
+  dict for {name shapes} $before {
+    if {![dict exists $after $name]} {
+      set other "no wire"
+    } else {
+      set other [dict get $after $name]
+    }
+    if {$other ne $shapes} {
+      incr differences
+      if {$differences <= 5} {
+        set lost  {}
+        set added {}
+        foreach shape $shapes {
+          if {$shape ni $other} {
+            lappend lost $shape
+          }
+        }
+        foreach shape $other {
+          if {$shape ni $shapes} {
+            lappend added $shape
+          }
+        }
+        puts "eco_route: $label: $name differs, lost [lrange $lost 0 3], added [lrange $added 0 3]"
+      }
+    }
+  }
+  foreach name [dict keys $after] {
+    if {![dict exists $before $name]} {
+      incr differences
+      puts "eco_route: $label: $name was not routed before"
+    }
+  }
+  puts "eco_route: $label: [dict size $before] held nets, $differences differ"
+  return $differences
+}
+
+proc eco_route_peak_memory {} {
+  set channel [open /proc/[pid]/status]
+  set status [read $channel]
+  close $channel
+  regexp {VmHWM:\s+(\d+)} $status -> kilobytes
+  return [format "%.2f GB" [expr {$kilobytes / 1048576.0}]]
+}
+
+# =============================================================================
+# Route
+# =============================================================================
+
+proc eco_route {nets reports} {
+  set start   [clock seconds]
+  set block   [ord::get_db_block]
+  set tech    [[ord::get_db] getTech]
+  file mkdir $reports
+  # Supply nets join new cells by abutment with the rails, so the grid
+  # stays as it is
+  set changed {}
+  set supplies 0
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco_route: no net $name"
+    }
+    if {[$net getSigType] in {POWER GROUND}} {
+      incr supplies
+      continue
+    }
+    dict set changed $name 1
+  }
+  set channel [open $reports/changed_nets.txt w]
+  puts $channel [join [dict keys $changed] \n]
+  close $channel
+
+  # Block as it stands
+  write_def -version 5.8 $reports/before.def
+  exec python3 scripts/def_patches.py $reports/before.def $reports/before_patches.txt
+  set before [eco_route_held_shapes $block $changed $reports/before_patches.txt]
+  puts "eco_route: [dict size $changed] nets to route, $supplies supply nets left out, [dict size $before] held"
+
+  # Scratch session
+  set lefs [list $::platform_dir/lef/[$tech getName].lef]
+  foreach lib [[ord::get_db] getLibs] {
+    lappend lefs $::platform_dir/lef/[$lib getName].lef
+  }
+  set ::env(ECO_ROUTE_REPORTS) $reports
+  set ::env(ECO_ROUTE_LEFS)    $lefs
+  set ::env(ECO_ROUTE_THREADS) [ord::thread_count]
+  if {[catch {exec openroad -no_init -exit flow/eco_route_scratch.tcl >& $reports/scratch.log} message]} {
+    error "eco_route: the scratch session failed, see $reports/scratch.log"
+  }
+  puts "eco_route: scratch session done at [expr {[clock seconds] - $start}] s"
+
+  # A marker left by the router fails the procedure before the block is
+  # changed
+  set markers 0
+  set channel [open $reports/drc.rpt]
+  while {[gets $channel line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr markers
+    }
+  }
+  close $channel
+  puts "eco_route: detailed route left $markers DRC markers"
+  if {$markers > 0} {
+    error "eco_route: $markers DRC markers, see $reports/drc.rpt"
+  }
+
+  # Held wires as the router saw them
+  set channel [open $reports/held_routed.txt]
+  set routed [read $channel]
+  close $channel
+  if {[eco_route_compare "held wires in the scratch session" $before $routed] > 0} {
+    error "eco_route: the scratch session changed held wires"
+  }
+
+  # New wires into the block
+  set channel [open $reports/wires.txt]
+  set wires [read $channel]
+  close $channel
+  set encoder [odb::dbWireEncoder]
+  foreach name [dict keys $changed] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    if {![dict exists $wires $name]} {
+      continue
+    }
+    $encoder begin [odb::dbWire_create $net]
+    set pending {}
+    foreach operation [concat [dict get $wires $name] {{end}}] {
+      set arguments [lassign $operation kind]
+      if {$kind eq "rule"} {
+        lassign $pending layer type
+        set rule [$block findNonDefaultRule [lindex $arguments 0]]
+        if {$rule eq "NULL"} {
+          set rule [$tech findNonDefaultRule [lindex $arguments 0]]
+        }
+        $encoder newPath $layer $type [$rule getLayerRule $layer]
+        set pending {}
+        continue
+      }
+      if {$pending ne ""} {
+        $encoder newPath {*}$pending
+        set pending {}
+      }
+      switch $kind {
+        path {
+          lassign $arguments layer type
+          set pending [list [$tech findLayer $layer] $type]
+        }
+        point {
+          $encoder addPoint {*}$arguments
+        }
+        point_ext {
+          # The three-argument form takes a property in place of an
+          # extension, so the property is given as well
+          $encoder addPoint {*}$arguments 0
+        }
+        tech_via {
+          $encoder addTechVia [$tech findVia [lindex $arguments 0]]
+        }
+        via {
+          set via [$block findVia [lindex $arguments 0]]
+          if {$via eq "NULL"} {
+            error "eco_route: via [lindex $arguments 0] of $name is missing from the block"
+          }
+          $encoder addVia $via
+        }
+        rect {
+          $encoder addRect {*}$arguments
+        }
+      }
+    }
+    $encoder end
+  }
+  puts "eco_route: wires of [dict size $wires] nets copied at [expr {[clock seconds] - $start}] s"
+
+  # Held wires after the copy
+  write_def -version 5.8 $reports/after.def
+  exec python3 scripts/def_patches.py $reports/after.def $reports/after_patches.txt
+  set after [eco_route_held_shapes $block $changed $reports/after_patches.txt]
+  if {[eco_route_compare "held wires in the block" $before $after] > 0} {
+    error "eco_route: held wires changed in the block"
+  }
+  puts "eco_route: done at [expr {[clock seconds] - $start}] s, [eco_route_peak_memory] peak"
+}

@@ -1,0 +1,183 @@
+# =============================================================================
+# eco_route_scratch.tcl  Scratch session of eco_route
+# =============================================================================
+
+source flow/eco_route.tcl
+
+set reports $::env(ECO_ROUTE_REPORTS)
+set_thread_count $::env(ECO_ROUTE_THREADS)
+foreach lef $::env(ECO_ROUTE_LEFS) {
+  read_lef $lef
+}
+read_def $reports/before.def
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+
+set changed {}
+set channel [open $reports/changed_nets.txt]
+foreach name [split [string trim [read $channel]] \n] {
+  dict set changed $name 1
+}
+close $channel
+
+# =============================================================================
+# Held nets as special wires
+# =============================================================================
+
+set patches [eco_route_read_patches $reports/before_patches.txt]
+set held    {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  set wire [$net getWire]
+  if {[dict exists $changed $name]} {
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    continue
+  }
+  if {[$net getSigType] in {POWER GROUND} || $wire eq "NULL"} {
+    continue
+  }
+  set own {}
+  if {[dict exists $patches $name]} {
+    set own [dict get $patches $name]
+  }
+  set shapes [eco_route_wire_shapes $net $own]
+  set swire  [odb::dbSWire_create $net ROUTED]
+  foreach shape $shapes {
+    if {[lindex $shape 0] eq "via"} {
+      lassign $shape - via_name x y
+      set via [$tech findVia $via_name]
+      if {$via eq "NULL"} {
+        set via [$block findVia $via_name]
+      }
+      odb::dbSBox_create $swire $via $x $y NONE
+    } else {
+      lassign $shape layer x1 y1 x2 y2
+      odb::dbSBox_create $swire [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
+    }
+  }
+  odb::dbWire_destroy $wire
+  $net setSpecial
+  lappend held $net
+}
+puts "eco_route_scratch: [llength $held] nets held, [dict size $changed] to route"
+
+# =============================================================================
+# Global and detailed route
+# =============================================================================
+
+# The global router ignores the wires of special signal nets, so each held
+# segment and patch stands as a routing obstruction while it runs
+set obstructions {}
+foreach net $held {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        lappend obstructions [odb::dbObstruction_create $block [$box getTechLayer] \
+                                [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+puts "eco_route_scratch: [llength $obstructions] obstructions for the global route"
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
+
+detailed_route \
+  -output_drc           $reports/drc.rpt \
+  -drc_report_iter_step 10 \
+  -verbose              1
+
+# =============================================================================
+# Held wires and new wires
+# =============================================================================
+
+set routed {}
+foreach net $held {
+  set shapes {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        lappend shapes [list via [$via getName] {*}[$box getViaXY]]
+      } else {
+        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  dict set routed [$net getName] [lsort $shapes]
+}
+set channel [open $reports/held_routed.txt w]
+puts $channel $routed
+close $channel
+
+# Each changed net's wire as encoder operations. Patch offsets come from the
+# routed DEF, since the decoder does not give them.
+write_def -version 5.8 $reports/routed.def
+exec python3 scripts/def_patches.py $reports/routed.def $reports/routed_patches.txt \
+  --nets $reports/changed_nets.txt
+set patches [eco_route_read_patches $reports/routed_patches.txt]
+set opcodes [eco_route_opcodes]
+set wires   {}
+foreach name [dict keys $changed] {
+  set net  [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set own {}
+  if {[dict exists $patches $name]} {
+    set own [dict get $patches $name]
+  }
+  set operations {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set index 0
+  while {[set code [dict get $opcodes [$decoder next]]] ne "END_DECODE"} {
+    switch $code {
+      PATH {
+        lappend operations [list path [[$decoder getLayer] getName] [$decoder getWireType]]
+      }
+      RULE {
+        lappend operations [list rule [[[$decoder getRule] getNonDefaultRule] getName]]
+      }
+      POINT {
+        lappend operations [list point {*}[lrange [$decoder getPoint] 0 1]]
+      }
+      POINT_EXT {
+        lappend operations [list point_ext {*}[lrange [$decoder getPoint_ext] 0 2]]
+      }
+      TECH_VIA {
+        lappend operations [list tech_via [[$decoder getTechVia] getName]]
+      }
+      VIA {
+        lappend operations [list via [[$decoder getVia] getName]]
+      }
+      RECT {
+        lappend operations [list rect {*}[lrange [lindex $own $index] 3 6]]
+        incr index
+      }
+      JUNCTION - SHORT - VWIRE {
+        error "eco_route_scratch: $name has a wire branch ($code), which the copy does not handle"
+      }
+    }
+  }
+  if {$index != [llength $own]} {
+    error "eco_route_scratch: $name has $index patches in the block and [llength $own] in the DEF"
+  }
+  dict set wires $name $operations
+}
+set channel [open $reports/wires.txt w]
+puts $channel $wires
+close $channel
+puts "eco_route_scratch: wires of [dict size $wires] nets written, [eco_route_peak_memory] peak"
