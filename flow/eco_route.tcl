@@ -171,10 +171,6 @@ proc eco_route {nets reports} {
     }
     dict set changed $name 1
   }
-  set channel [open $reports/changed_nets.txt w]
-  puts $channel [join [dict keys $changed] \n]
-  close $channel
-
   # Block as it stands
   write_def -version 5.8 $reports/before.def
   exec python3 scripts/def_patches.py $reports/before.def $reports/before_patches.txt
@@ -189,99 +185,164 @@ proc eco_route {nets reports} {
   set ::env(ECO_ROUTE_REPORTS) $reports
   set ::env(ECO_ROUTE_LEFS)    $lefs
   set ::env(ECO_ROUTE_THREADS) [ord::thread_count]
-  if {[catch {exec openroad -no_init -exit flow/eco_route_scratch.tcl >& $reports/scratch.log} message]} {
-    error "eco_route: the scratch session failed, see $reports/scratch.log"
-  }
-  puts "eco_route: scratch session done at [expr {[clock seconds] - $start}] s"
 
-  # A marker left by the router fails the procedure before the block is
-  # changed
-  set markers 0
-  set channel [open $reports/drc.rpt]
-  while {[gets $channel line] >= 0} {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr markers
+  # The router in the scratch session checks no corner spacing against the
+  # held wires, and only the check of the block below finds such markers.
+  # A held net named in one is released: it is routed again with the
+  # changed nets in the next round.
+  set released {}
+  for {set round 1} {$round <= 3} {incr round} {
+    set channel [open $reports/changed_nets.txt w]
+    puts $channel [join [dict keys $changed] \n]
+    close $channel
+    if {[catch {exec openroad -no_init -exit flow/eco_route_scratch.tcl >& $reports/scratch.log} message]} {
+      error "eco_route: the scratch session failed, see $reports/scratch.log"
     }
-  }
-  close $channel
-  puts "eco_route: detailed route left $markers DRC markers"
-  if {$markers > 0} {
-    error "eco_route: $markers DRC markers, see $reports/drc.rpt"
-  }
+    puts "eco_route: round $round, scratch session done at [expr {[clock seconds] - $start}] s"
 
-  # Held wires as the router saw them
-  set channel [open $reports/held_routed.txt]
-  set routed [read $channel]
-  close $channel
-  if {[eco_route_compare "held wires in the scratch session" $before $routed] > 0} {
-    error "eco_route: the scratch session changed held wires"
-  }
+    # A marker left by the router fails the procedure
+    set markers 0
+    set channel [open $reports/drc.rpt]
+    while {[gets $channel line] >= 0} {
+      if {[string match "violation type:*" [string trim $line]]} {
+        incr markers
+      }
+    }
+    close $channel
+    puts "eco_route: detailed route left $markers DRC markers"
+    if {$markers > 0} {
+      error "eco_route: $markers DRC markers, see $reports/drc.rpt"
+    }
 
-  # New wires into the block
-  set channel [open $reports/wires.txt]
-  set wires [read $channel]
-  close $channel
-  set encoder [odb::dbWireEncoder]
-  foreach name [dict keys $changed] {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    # Held wires as the router saw them
+    set channel [open $reports/held_routed.txt]
+    set routed [read $channel]
+    close $channel
+    if {[eco_route_compare "held wires in the scratch session" $before $routed] > 0} {
+      error "eco_route: the scratch session changed held wires"
     }
-    if {![dict exists $wires $name]} {
-      continue
-    }
-    $encoder begin [odb::dbWire_create $net]
-    set pending {}
-    foreach operation [concat [dict get $wires $name] {{end}}] {
-      set arguments [lassign $operation kind]
-      if {$kind eq "rule"} {
-        lassign $pending layer type
-        set rule [$block findNonDefaultRule [lindex $arguments 0]]
-        if {$rule eq "NULL"} {
-          set rule [$tech findNonDefaultRule [lindex $arguments 0]]
-        }
-        $encoder newPath $layer $type [$rule getLayerRule $layer]
-        set pending {}
+
+    # New wires into the block
+    set channel [open $reports/wires.txt]
+    set wires [read $channel]
+    close $channel
+    set encoder [odb::dbWireEncoder]
+    foreach name [dict keys $changed] {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      if {![dict exists $wires $name]} {
         continue
       }
-      if {$pending ne ""} {
-        $encoder newPath {*}$pending
-        set pending {}
-      }
-      switch $kind {
-        path {
-          lassign $arguments layer type
-          set pending [list [$tech findLayer $layer] $type]
-        }
-        point {
-          $encoder addPoint {*}$arguments
-        }
-        point_ext {
-          # The three-argument form takes a property in place of an
-          # extension, so the property is given as well
-          $encoder addPoint {*}$arguments 0
-        }
-        tech_via {
-          $encoder addTechVia [$tech findVia [lindex $arguments 0]]
-        }
-        via {
-          set via [$block findVia [lindex $arguments 0]]
-          if {$via eq "NULL"} {
-            error "eco_route: via [lindex $arguments 0] of $name is missing from the block"
+      $encoder begin [odb::dbWire_create $net]
+      set pending {}
+      foreach operation [concat [dict get $wires $name] {{end}}] {
+        set arguments [lassign $operation kind]
+        if {$kind eq "rule"} {
+          lassign $pending layer type
+          set rule [$block findNonDefaultRule [lindex $arguments 0]]
+          if {$rule eq "NULL"} {
+            set rule [$tech findNonDefaultRule [lindex $arguments 0]]
           }
-          $encoder addVia $via
+          $encoder newPath $layer $type [$rule getLayerRule $layer]
+          set pending {}
+          continue
         }
-        rect {
-          $encoder addRect {*}$arguments
+        if {$pending ne ""} {
+          $encoder newPath {*}$pending
+          set pending {}
+        }
+        switch $kind {
+          path {
+            lassign $arguments layer type
+            set pending [list [$tech findLayer $layer] $type]
+          }
+          point {
+            $encoder addPoint {*}$arguments
+          }
+          point_ext {
+            # The three-argument form takes a property in place of an
+            # extension, so the property is given as well
+            $encoder addPoint {*}$arguments 0
+          }
+          tech_via {
+            $encoder addTechVia [$tech findVia [lindex $arguments 0]]
+          }
+          via {
+            set via [$block findVia [lindex $arguments 0]]
+            if {$via eq "NULL"} {
+              error "eco_route: via [lindex $arguments 0] of $name is missing from the block"
+            }
+            $encoder addVia $via
+          }
+          rect {
+            $encoder addRect {*}$arguments
+          }
+        }
+      }
+      $encoder end
+    }
+    puts "eco_route: wires of [dict size $wires] nets copied at [expr {[clock seconds] - $start}] s"
+
+    # The router's own check on the block, where every net is a plain net
+    # again. It runs in a session of its own on a DEF, because a second
+    # check_drc in one session reported the first one's markers again.
+    # Markers that name no changed net stood before the change.
+    write_def -version 5.8 $reports/after.def
+    set ::env(ECO_ROUTE_CHECK_REPORT) $reports/check_drc_$round.rpt
+    if {[catch {exec openroad -no_init -exit flow/eco_route_check.tcl >& $reports/check_$round.log}]} {
+      error "eco_route: the check session failed, see $reports/check_$round.log"
+    }
+    set markers  {}
+    set existing 0
+    set channel [open $reports/check_drc_$round.rpt]
+    while {[gets $channel line] >= 0} {
+      set line [string trim $line]
+      if {![string match "srcs:*" $line]} {
+        continue
+      }
+      # Split on blanks, since a list would drop the escapes in bus names
+      set names {}
+      set named 0
+      foreach source [lrange [regexp -all -inline {\S+} $line] 1 end] {
+        if {[string match net:* $source]} {
+          set name [string range $source 4 end]
+          lappend names $name
+          if {[dict exists $changed $name]} {
+            set named 1
+          }
+        }
+      }
+      if {!$named} {
+        incr existing
+        continue
+      }
+      lappend markers $line
+      foreach name $names {
+        set net [$block findNet $name]
+        if {![dict exists $changed $name] && [$net getSigType] ni {POWER GROUND}} {
+          dict set changed $name 1
+          dict unset before $name
+          lappend released $name
         }
       }
     }
-    $encoder end
+    close $channel
+    puts "eco_route: round $round, check of the block: [llength $markers] markers on changed nets, $existing on others"
+    if {[llength $markers] == 0} {
+      break
+    }
+    puts "eco_route: released for the next round: $released"
   }
-  puts "eco_route: wires of [dict size $wires] nets copied at [expr {[clock seconds] - $start}] s"
+  set channel [open $reports/released_nets.txt w]
+  puts $channel [join $released \n]
+  close $channel
+  if {[llength $markers] > 0} {
+    error "eco_route: [llength $markers] DRC markers on changed nets after three rounds, see $reports/check_drc_3.rpt"
+  }
 
   # Held wires after the copy
-  write_def -version 5.8 $reports/after.def
   exec python3 scripts/def_patches.py $reports/after.def $reports/after_patches.txt
   set after [eco_route_held_shapes $block $changed $reports/after_patches.txt]
   if {[eco_route_compare "held wires in the block" $before $after] > 0} {

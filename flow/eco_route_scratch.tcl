@@ -67,28 +67,40 @@ puts "eco_route_scratch: [llength $held] nets held, [dict size $changed] to rout
 # Global and detailed route
 # =============================================================================
 
-# The global router ignores the wires of special signal nets, so each held
-# segment and patch stands as a routing obstruction while it runs
-set obstructions {}
+# Each held shape is also an obstruction. The global router ignores the
+# wires of special signal nets, and the detailed router checks no corner
+# spacing against them: with special wires alone, the gcd test left two
+# corner spacing markers against held nets that only a check of the
+# copied wires found.
+set obstructions 0
 foreach net $held {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia]} {
-        lappend obstructions [odb::dbObstruction_create $block [$box getTechLayer] \
-                                [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        odb::dbObstruction_create $block [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        incr obstructions
+        continue
+      }
+      lassign [$box getViaXY] x y
+      set via [$box getTechVia]
+      if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+      }
+      foreach part [$via getBoxes] {
+        odb::dbObstruction_create $block [$part getTechLayer] [expr {$x + [$part xMin]}] [expr {$y + [$part yMin]}] \
+          [expr {$x + [$part xMax]}] [expr {$y + [$part yMax]}]
+        incr obstructions
       }
     }
   }
 }
-puts "eco_route_scratch: [llength $obstructions] obstructions for the global route"
+
+puts "eco_route_scratch: $obstructions obstructions"
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 
-foreach obstruction $obstructions {
-  odb::dbObstruction_destroy $obstruction
-}
 
 detailed_route \
   -output_drc           $reports/drc.rpt \
