@@ -258,13 +258,8 @@ proc eco_route {nets reports} {
             lassign $arguments layer type
             set pending [list [$tech findLayer $layer] $type]
           }
-          point {
+          point - point_ext {
             $encoder addPoint {*}$arguments
-          }
-          point_ext {
-            # The three-argument form takes a property in place of an
-            # extension, so the property is given as well
-            $encoder addPoint {*}$arguments 0
           }
           tech_via {
             $encoder addTechVia [$tech findVia [lindex $arguments 0]]
