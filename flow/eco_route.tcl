@@ -101,7 +101,7 @@ proc eco_route_held_shapes {block changed patches_file} {
   return $shapes
 }
 
-# Held nets whose shapes differ between two sets, named in the log
+# Nets whose shapes differ between two sets, named in the log
 proc eco_route_compare {label before after} {
   set differences 0
   dict for {name shapes} $before {
@@ -135,7 +135,7 @@ proc eco_route_compare {label before after} {
       puts "eco_route: $label: $name was not routed before"
     }
   }
-  puts "eco_route: $label: [dict size $before] held nets, $differences differ"
+  puts "eco_route: $label: [dict size $before] nets, $differences differ"
   return $differences
 }
 
@@ -342,6 +342,26 @@ proc eco_route {nets reports} {
   set after [eco_route_held_shapes $block $changed $reports/after_patches.txt]
   if {[eco_route_compare "held wires in the block" $before $after] > 0} {
     error "eco_route: held wires changed in the block"
+  }
+
+  # New wires in the block against the scratch session's
+  set patches [eco_route_read_patches $reports/after_patches.txt]
+  set copied  {}
+  foreach name [dict keys $changed] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      set own {}
+      if {[dict exists $patches $name]} {
+        set own [dict get $patches $name]
+      }
+      dict set copied $name [eco_route_wire_shapes $net $own]
+    }
+  }
+  set channel [open $reports/new_shapes.txt]
+  set routed [read $channel]
+  close $channel
+  if {[eco_route_compare "new wires in the block" $routed $copied] > 0} {
+    error "eco_route: the copied wires differ from the scratch session's"
   }
   puts "eco_route: done at [expr {[clock seconds] - $start}] s, [eco_route_peak_memory] peak"
 }

@@ -139,8 +139,9 @@ write_def -version 5.8 $reports/routed.def
 exec python3 scripts/def_patches.py $reports/routed.def $reports/routed_patches.txt \
   --nets $reports/changed_nets.txt
 set patches [eco_route_read_patches $reports/routed_patches.txt]
-set opcodes [eco_route_opcodes]
-set wires   {}
+set opcodes    [eco_route_opcodes]
+set wires      {}
+set new_shapes {}
 foreach name [dict keys $changed] {
   set net  [$block findNet $name]
   set wire [$net getWire]
@@ -188,8 +189,12 @@ foreach name [dict keys $changed] {
     error "eco_route_scratch: $name has $index patches in the block and [llength $own] in the DEF"
   }
   dict set wires $name $operations
+  dict set new_shapes $name [eco_route_wire_shapes $net $own]
 }
 set channel [open $reports/wires.txt w]
 puts $channel $wires
+close $channel
+set channel [open $reports/new_shapes.txt w]
+puts $channel $new_shapes
 close $channel
 puts "eco_route_scratch: wires of [dict size $wires] nets written, [eco_route_peak_memory] peak"
