@@ -238,10 +238,152 @@ database (365,592 instances, 61,456 routed nets, 12 s).
   check_base: changed: output7780 BUFx2_ASAP7_75t_L {2268 135540} R0 PLACED -> BUFx2_ASAP7_75t_L {2322 135540} R0 PLACED
   Error: check_base.tcl, 107 check_base: 1 differences outside the named nets
 
-3 Status
+3 Route With Held Nets
+======================
+
+``eco_route`` (``flow/eco_route.tcl``) routes a given list of nets and
+leaves every other signal net's wires exactly as they were. A stage sources
+the file after its edits, with the block loaded, fill removed and
+``platform_dir`` set, and calls ``eco_route NETS REPORTS``. The routed
+result is left in the loaded block, and the stage then goes on with fill,
+extraction and ``write_db``. Supply nets in the list are left to the power
+grid. Neither ``flow/eco.tcl`` nor ``flow/eco_metal.tcl`` calls it yet.
+
+3.1 Steps
+---------
+
+The block is written as DEF and routed in a scratch session
+(``flow/eco_route_scratch.tcl``) in the following steps.
+
+=== ======================================================================
+No. Step
+=== ======================================================================
+1   The held nets' wire shapes are recorded, with patch offsets taken from
+    the DEF by ``scripts/def_patches.py``.
+2   The scratch session reads the LEF files and the DEF. The named nets
+    lose their wires. Every other routed signal net is made special, with
+    its shapes as special wires, and each shape also becomes an obstruction.
+3   ``global_route`` and ``detailed_route`` run on the named nets alone.
+4   The held shapes after the route are compared with step 1, and the new
+    wires are written as encoder operations.
+5   The new wires are written into the loaded block by ``dbWireEncoder``.
+6   The router's ``check_drc`` runs on a DEF of the block in a session of
+    its own (``flow/eco_route_check.tcl``).
+7   The held shapes and the new wires in the block are compared with
+    steps 1 and 4.
+=== ======================================================================
+
+A DRC marker left by the router, a held shape that changed or a new wire
+that differs from the scratch session's stops the procedure with an error.
+Only the named nets' wires in the loaded block are changed, so its regions,
+groups, non-default rules, dont_touch flags and supply nets stay as they
+are.
+
+A marker of step 6 that names a changed net releases the held signal nets
+that it names. They are routed with the changed nets in the next round, and
+are listed in ``released_nets.txt``. In the test runs every such marker was
+a corner spacing violation, which the detailed router had not reported
+against the special wires and obstructions. Three rounds are allowed.
+
+3.2 Tool limits
+---------------
+
+The scratch session is needed because the detailed router in OpenROAD 26Q2
+routes every regular net that it reads, and takes no list of nets.
+``read_def -incremental`` updates only pins and components, so it cannot
+bring the new wires back. The odb Tcl interface decodes every wire opcode,
+but ``dbWireDecoder getRect`` takes reference arguments that Tcl cannot
+pass and ``dbWire getShape`` returns an empty box for a patch. Patch offsets
+therefore come from the DEF.
+
+Note the following behaviour of the tools.
+
+========================================== ===================================================
+Behaviour                                  Handling
+========================================== ===================================================
+The global router ignores special wires    held shapes are also obstructions
+A second ``check_drc`` in one session      the check runs in a session of its own
+reports the first one's markers again
+``addPoint`` with four arguments is not    the three-argument form, which takes the
+callable from Tcl                          extension, is used
+Held nets with wire branches (junctions)   rejected with an error (router output has none)
+========================================== ===================================================
+
+The obstructions stay through the detailed route. Without them, the
+2-buffer change of section 3.3 took 23 s and 1.0 GB but released 2 held
+nets, and the 50-buffer change left 14 markers on changed nets in the first
+round and 3 in the second, against 1 and 0 with them.
+
+3.3 Test design
+---------------
+
+The procedure was run on the OpenROAD-flow-scripts ``gcd`` design on
+asap7, routed by its own flow to 0 markers (694 instances, 443 nets, full
+detailed route 55 s and 1.0 GB at 4 threads), on 4 threads. Each change
+removed fill and decap cells, added buffers in free sites with every other
+cell locked, moved the second half of each buffered net's loads to the
+buffer, and moved one load pin to another net. ``check_drc`` finds 5
+markers on the unchanged routed block.
+
+The results are given in the following table.
+
+==================================== ================== ==================
+Figure                               2 buffers          50 buffers
+==================================== ================== ==================
+Buffer cell                          ``BUFx2``          ``HB1xp67``
+Nets routed                          6                  102, then 103
+Held nets                            427                379, then 378
+Released nets                        none               1 (``net110``)
+Rounds                               1                  2
+Router markers in each round         0                  0, 0
+``check_drc`` markers, changed nets  0                  1, then 0
+``check_drc`` markers, final block   5 (as before)      0
+Held shapes changed                  0                  0
+``design_is_routed``                 1                  1
+Cells other than new ones moved      0                  0
+Wall time of ``eco_route``           44 s               145 s
+Peak memory (scratch session)        4.4 GB             3.7 GB
+==================================== ================== ==================
+
+On this design the procedure is not faster than a full route, since its
+fixed costs (reading, pin access, obstructions) dominate. The held-shape
+check was seen to fail on two altered copies of a routed DEF. One held
+segment lengthened by 36 nm gave ``_126_ differs, lost {M2 5760 4266 5850
+4284}, added {M2 5760 4266 5886 4284}``, and one patch made 9 nm taller gave
+``_001_ differs, lost {M2 3046 3816 3069 3834}, added {M2 3046 3816 3069
+3843}``. Both stopped with ``held wires changed in the block``.
+
+3.4 Estimate for the block
+--------------------------
+
+No routed database of the block was at hand, so the cost of a change of
+about 100 nets on the block (56,000 cells, 57,000 nets) is estimated.
+
+============================= ================= =========================================
+Part, 4 threads               Estimate          Basis
+============================= ================= =========================================
+DEF writes, patch lists,      5 to 10 min       21 us a shape in Tcl on the test design,
+shape records                                   about 1.5 million held shapes, four passes
+Obstructions                  about 1.5 million 8,000 to 11,000 for 400 nets on the test
+                                                design
+Pin access                    about 6 min       section 1.4
+First routing pass            10 to 40 min      1.5 to 6 CPU-s a window on the test design
+                                                and in section 1.3, 1,580 windows
+``check_drc`` of the block    about 15 min      1.6 s on the test design scaled by area
+                                                (343 times), one more pin access
+One round                     0.5 to 1.5 hours  sum of the above
+Peak memory                   not known         the first pass of section 1.4, which
+                                                routed every net, reached 21.1 GB
+============================= ================= =========================================
+
+A second round, which the larger test change needed, doubles the time.
+The estimate is of the same order as the full route of section 1 (7,322 s
+at 8 threads), and its gain is that held wires stay exactly as they were.
+
+4 Status
 ========
 
-The following parts were run, on copies of run r08's databases only.
+The following parts were run, on copies of run r08's databases unless noted.
 
 =============================================== ===================================================
 Part                                            Run
@@ -259,6 +401,8 @@ ECO stage, antennas, fill and extraction        not run
 ``flow/eco_metal.tcl``, no spare cells          yes, stops with no unused spare inverter
 ``eco/check_base.tcl``                          yes, fails on one moved cell and on a missing
                                                 file, passes on an unchanged layout
+``eco_route``                                   on the gcd test design only (section 3.3), not
+                                                on the block and not from an ECO stage
 =============================================== ===================================================
 
 The incremental ECO route is therefore not yet proven to finish: the rule of
