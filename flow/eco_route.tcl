@@ -156,6 +156,7 @@ proc eco_route {nets reports} {
   set block   [ord::get_db_block]
   set tech    [[ord::get_db] getTech]
   file mkdir $reports
+
   # Supply nets join new cells by abutment with the rails, so the grid
   # stays as it is
   set changed {}
@@ -171,6 +172,7 @@ proc eco_route {nets reports} {
     }
     dict set changed $name 1
   }
+
   # Block as it stands
   write_def -version 5.8 $reports/before.def
   exec python3 scripts/def_patches.py $reports/before.def $reports/before_patches.txt
@@ -195,7 +197,7 @@ proc eco_route {nets reports} {
     set channel [open $reports/changed_nets.txt w]
     puts $channel [join [dict keys $changed] \n]
     close $channel
-    if {[catch {exec openroad -no_init -exit flow/eco_route_scratch.tcl >& $reports/scratch.log} message]} {
+    if {[catch {exec openroad -no_init -exit flow/eco_route_scratch.tcl >& $reports/scratch.log}]} {
       error "eco_route: the scratch session failed, see $reports/scratch.log"
     }
     puts "eco_route: round $round, scratch session done at [expr {[clock seconds] - $start}] s"
