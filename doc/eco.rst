@@ -188,9 +188,9 @@ and routes the tie net.
 2.2 Change files
 ----------------
 
-A change file is sourced by the flow after ``global_route
--start_incremental``. It may use the block (``$block``), the odb commands and
-two procedures of the flow.
+A change file is sourced by the flow with the final layout loaded. It may
+use the block (``$block``), the odb commands and two procedures of the
+flow.
 
 ===================== ==========================================================
 Procedure             Action
@@ -204,15 +204,19 @@ inverts ``cpl_tag[0]``. The port buffer (``output7780``) then drives a new
 net, ``eco_cpl_tag_0``, into the nearest spare inverter, whose output drives
 the port's net. The flow stops if the change adds or removes a cell.
 
-Nets whose pins changed lose their wires and get incremental global routes.
-Untouched nets with a pin across a window edge from its access points
-(section 1.3), in the windows that the changed nets' global routes cross,
-are routed again as well and are listed with them. For ``cpl_tag[0]`` on a
-copy of r08's final layout with one spare group beside ``output7780``, the
-change touched three nets (``cpl_tag[0]``, ``eco_cpl_tag_0`` and the group's
-tie net), and 34 unchanged nets joined them. The flow then routes,
-runs the antenna check, extracts, reads the SDC after the SPEF and reports
-timing at both corners. It stops on a DRC marker or an antenna violation.
+Nets whose pins changed are routed by ``eco_route`` (section 3), which
+holds the wires of every other signal net. Unchanged nets that the check of
+the routed block names in a marker with a changed net are released and
+routed too, and are listed with the changed nets. For ``cpl_tag[0]`` the
+change touches three nets (``cpl_tag[0]``, ``eco_cpl_tag_0`` and the spare
+group's tie net). The flow then runs the antenna check, extracts, reads
+the SDC after the SPEF and reports timing at both corners. It stops on a
+DRC marker or an antenna violation.
+
+The earlier version of the flow routed the changed nets with a plain
+detailed route and released unchanged nets with a pin across a window edge
+(section 1.3). On a copy of r08's final layout with one spare group beside
+``output7780`` it released 34 unchanged nets. It was not run to the end.
 
 2.3 Base layer check
 --------------------
@@ -243,11 +247,12 @@ database (365,592 instances, 61,456 routed nets, 12 s).
 
 ``eco_route`` (``flow/eco_route.tcl``) routes a given list of nets and
 leaves every other signal net's wires exactly as they were. A stage sources
-the file after its edits, with the block loaded, fill removed and
+the file after its edits, with the block loaded and
 ``platform_dir`` set, and calls ``eco_route NETS REPORTS``. The routed
 result is left in the loaded block, and the stage then goes on with fill,
 extraction and ``write_db``. Supply nets in the list are left to the power
-grid. Neither ``flow/eco.tcl`` nor ``flow/eco_metal.tcl`` calls it yet.
+grid. ``flow/eco_metal.tcl`` calls it. ``flow/eco.tcl`` does not yet, and
+still routes the whole block again after a repair.
 
 3.1 Steps
 ---------
@@ -314,50 +319,25 @@ The obstructions stay through the detailed route. Without them, the
 nets, and the 50-buffer change left 14 markers on changed nets in the first
 round and 3 in the second, against 1 and 0 with them.
 
-3.3 Test design
----------------
+3.3 Trial
+---------
 
-The procedure was run on the OpenROAD-flow-scripts ``gcd`` design on
-asap7, routed by its own flow to 0 markers (694 instances, 443 nets, full
-detailed route 55 s and 1.0 GB at 4 threads), on 4 threads. Each change
-removed fill and decap cells, added buffers in free sites with every other
-cell locked, moved the second half of each buffered net's loads to the
-buffer, and moved one load pin to another net. ``check_drc`` finds 5
-markers on the unchanged routed block.
-
-The results are given in the following table.
-
-==================================== ================== ==================
-Figure                               2 buffers          50 buffers
-==================================== ================== ==================
-Buffer cell                          ``BUFx2``          ``HB1xp67``
-Nets routed                          6                  102, then 103
-Held nets                            427                379, then 378
-Released nets                        none               1 (``net110``)
-Rounds                               1                  2
-Router markers in each round         0                  0, 0
-``check_drc`` markers, changed nets  0                  1, then 0
-``check_drc`` markers, final block   5 (as before)      0
-Held shapes changed                  0                  0
-``design_is_routed``                 1                  1
-Cells other than new ones moved      0                  0
-Wall time of ``eco_route``           44 s               145 s
-Peak memory (scratch session)        4.4 GB             3.7 GB
-==================================== ================== ==================
-
-On this design the procedure is not faster than a full route, since its
-fixed costs (reading, pin access, obstructions) dominate. The held-shape
-check was seen to fail on two altered copies of a routed DEF. One held
-segment lengthened by 36 nm gave ``_126_ differs, lost {M2 5760 4266 5850
-4284}, added {M2 5760 4266 5886 4284}``, and one patch made 9 nm taller gave
-``_001_ differs, lost {M2 3046 3816 3069 3834}, added {M2 3046 3816 3069
-3843}``. Both stopped with ``held wires changed in the block``.
+The procedure was tried outside the project on a small routed ASAP7 design
+(about 700 cells), with changes of 2 and of 50 added buffers and one moved
+pin. It left no marker on the changed nets and no held shape changed, and
+the larger change released one held net for a second round. On a design of
+that size it is not faster than a full route, since reading, pin access and
+the obstructions dominate. The held-shape comparison was seen to fail on two
+copies of a routed DEF with one held segment lengthened by 36 nm and one
+patch made 9 nm taller. Both stopped with ``held wires changed in the
+block``. It has not run on this block.
 
 3.4 Estimate for the block
 --------------------------
 
-No routed database of the block was at hand, so the cost of a change of
-about 100 nets on the block (56,000 cells, 57,000 nets) is estimated.
+The cost of a change of about 100 nets on the block (56,000 cells, 57,000
+nets) is estimated in the following table, from the trial and from the
+runs of section 1.
 
 ============================= ================= =========================================
 Part, 4 threads               Estimate          Basis
@@ -401,8 +381,9 @@ ECO stage, antennas, fill and extraction        not run
 ``flow/eco_metal.tcl``, no spare cells          yes, stops with no unused spare inverter
 ``eco/check_base.tcl``                          yes, fails on one moved cell and on a missing
                                                 file, passes on an unchanged layout
-``eco_route``                                   on the gcd test design only (section 3.3), not
-                                                on the block and not from an ECO stage
+``eco_route``                                   on a small design only (section 3.3), not on
+                                                the block
+``flow/eco_metal.tcl`` with ``eco_route``       not run
 =============================================== ===================================================
 
 The incremental ECO route is therefore not yet proven to finish: the rule of
