@@ -218,8 +218,8 @@ described in the run records (runs/).
        read the SDC before the SPEF, so its port budgets used the wrong
        reference register.
      - medium
-     - The ECO reads the SPEF before the SDC (on the r08 input: 262 cells changed instead of 1,615). The incremental route was built and stops with DRT-1231 at detailed-route window edges, so the stage still routes the whole block again. Open.
-     - ECO runbook (doc/eco.rst), section 1.3
+     - The ECO reads the SPEF before the SDC (on the r08 input: 262 cells changed instead of 1,615). A plain incremental route stops with DRT-1231 at detailed-route window edges. A route of the changed nets with every other wire held as fixed special wiring (``eco_route``) now serves the metal-only flow, and has run only on a small design outside the project. The ECO stage still routes the whole block again. Open.
+     - ECO runbook (doc/eco.rst), sections 1.3 and 3
    * - R-6
      - The south end of the channel between the banks stood empty while the
        register file region was 64.6% full after routing and the most

@@ -18,23 +18,25 @@ stamps held and they were not redone. Synthesis, placement and the clock
 tree reproduced runs r09 and r10 exactly (placement +9.9 ps setup at SS
 and -8.2 ps hold at FF, tree +5.4 ps and +0.1 ps, 822 hold buffers), so
 the placement and tree are those of r10. Every stage ran on 8 threads but
-the detailed route, which ran on 14. Every timing figure rests on the
+the first try of the detailed route, which ran on 14. Every timing figure rests on the
 bank's typical-only Liberty view, so each slack is an estimate.
 
 The wall time of each stage is given in the following table. The clean
 checkout's CI run shared the machine during placement.
 
-================ ============ ===========================================
-Stage            Wall time    Note
-================ ============ ===========================================
-Synthesis        186 s
-Scan swap        26 s
-Floorplan, grid  5 s
-Placement        1,376 s      with the CI run beside it
-Clock tree       613 s
-Global route     981 s        first try, stopped by DPL-0036
-Global route     1,732 s      second try
-================ ============ ===========================================
+=============== ========= =====================================================
+Stage           Wall time Note
+=============== ========= =====================================================
+Synthesis       186 s
+Scan swap       26 s
+Floorplan, grid 5 s
+Placement       1,376 s   with the CI run beside it
+Clock tree      613 s
+Global route    981 s     first try, stopped by DPL-0036
+Global route    1,732 s   second try
+Detailed route  5.1 h     first try, 14 threads, stopped in pass 11
+Detailed route  > 6.6 h   second try, 8 threads, files of 057e1b9, not finished
+=============== ========= =====================================================
 
 2 Global route
 ==============
@@ -100,10 +102,8 @@ r11 wall     46.7 min   63.4 min   50.9 min   43.9 min
 r11 CPU      9.6 h      13.3 h     10.6 h     7.2 h
 ============ ========== ========== ========== ========== ============================
 
-The first pass of r10 took 3.5 CPU hours, and the whole route of r10 22.9,
-so on this machine the route's CPU time grows with the thread count faster
-than its wall time falls. The later passes, with a few hundred markers
-each, ran mostly on one thread for about 13 minutes each.
+The later passes, with a few hundred markers each, ran mostly on one
+thread for about 13 minutes each.
 
 ============ ======= ======= ======= ======= ======= ======= =======
 Pass         4       5       6       7       8       9       10
@@ -114,13 +114,55 @@ r11 wall     18 min  12 min  10 min  9 min   13 min  14 min  14 min
 ============ ======= ======= ======= ======= ======= ======= =======
 
 The run was stopped in pass 11 with 97 markers left, after 5 hours 5
-minutes of detailed routing, so r11 has no routed layout and nothing after
-the detailed route was built. Its global-route database (setup +0.5 ps at
-SS, hold +0.2 ps at FF, 0 overflow, 0 slew misses) stands for the next
-detailed route. Because r10 routed the same placement and tree to 0
-markers in 3.8 hours on 8 threads, 8 threads is the better setting for
-it; the stage's count was left at 14 so that this record matches the
-files that ran.
+minutes of detailed routing, so this try has no routed layout. Its
+global-route database (setup +0.5 ps at SS, hold +0.2 ps at FF, 0
+overflow, 0 slew misses) was kept for the second try.
+
+4 Detailed route, second try
+============================
+
+The second try (files of 057e1b9) ran the detailed route again on the
+kept global-route database, on 8 threads, as r10 did. In 057e1b9 the
+global-route stage's file is back at the text of fa66de9, so its stamp
+held and only the route was redone. The marker count of every pass so far
+equals the first try's, so the router gives the same result on 8 and 14
+threads here, and the two tries compare at equal work.
+
+============ ========== ========== ========== ==========
+Pass         0          1          2          3
+============ ========== ========== ========== ==========
+Markers      38,416     11,382     10,024     2,525
+Wall         56.0 min   76.0 min   65.6 min   51.2 min
+CPU          7.1 h      9.7 h      8.4 h      5.6 h
+============ ========== ========== ========== ==========
+
+On the same input, 8 threads took 20 to 30% more wall time than 14 and
+25 to 30% less CPU time. The earlier reading of the first try, that 8
+threads would be faster, compared r11's route on 14 threads with r10's on
+8, and the two inputs differ. r10's first pass took 3.5 CPU hours, half
+of r11's at the same count, although its global route differs from r11's
+only by the 71 port hold buffers and the cells that r11's electrical
+rounds moved. Which of them makes r11's route twice as costly was not
+found. The stage's comment in 057e1b9 still carries the earlier reading,
+and is left so that the routed database keeps its stamp.
+
+The later passes ran as follows. From pass 4 on, the counts again equal
+the first try's up to pass 10, whose 97 markers lie in the place of
+section 6.
+
+============ ====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
+Pass         4      5      6      7      8      9      10     11     12     13     14     15
+============ ====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
+Markers      1,313  831    674    496    368    226    97     48     18     13     13     13
+Wall (min)   21.7   13.2   11.2   10.6   14.5   13.8   11.1   15.7   6.4    2.4    1.2    1.1
+============ ====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
+
+Pass 16, the first of the router's passes on stubborn tiles, took 18
+minutes and was down to 6 markers at 90%. The run was still in the
+detailed route, after 6.6 hours of it, when the working session ended, so
+r11 has still no routed layout. In r10, the route of the same placement
+reached 0 markers in pass 16 after 3.8 hours.
+
 
 5 Clock skew at the tree
 ========================
@@ -218,3 +260,18 @@ The following remain open from this run.
   place where r10's last markers lay. They are end-of-line keep-out (36),
   metal spacing (19), recheck (16), short (11) and cut markers, 34 of
   them on M3 and the rest on M2 and M4 to M6.
+
+  The cells of that place were counted on the global-route database, in
+  the window x = 126 to 149 um, y = 98 to 107 um. It holds 31 BUFx16f
+  clock buffers, the root and leaf buffers of the gated branches of clone
+  6 of all twelve registers' gates (``u_opreg/g_register[*].u_gate/
+  u_icg_part6``, 32 registers each), which the clone placement puts side
+  by side because every register keeps the same bit columns there. Beside
+  them lie 17 BUFx12f and BUFx16f repair buffers at RVT and the read
+  multiplexers (193 AO22, 105 AO21x2, 97 AO221, 97 AND2). A branch of 32
+  registers needs no BUFx16f. On a copy of the placement, the tree built
+  with ``-root_buf BUFx12f_ASAP7_75t_L`` put 29 BUFx12f where the 31
+  BUFx16f were, with a skew of 53.8 ps after the gate balance (49.9 ps as
+  committed) and BUFx8 gave 74.8 ps, so the root size alone does not
+  free the place. The branches of the twelve clone-6 gates need fewer
+  buffers, or gates spread over a wider area, which was not tried.

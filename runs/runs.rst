@@ -45,6 +45,7 @@ e6eb053  global route +4.6 ps   0.0 ps    0.0 ps    0         n/a               
 e6eb053  detail route +36.2 ps  0.0 ps    -4.4 ps   n/a       0       56,564    7,893, r10, extracted, wires read first
 fa66de9  global route +0.5 ps   0.0 ps    +0.2 ps   0         n/a                         r11, port hold guard, 0 slew misses
 fa66de9  detail route                                         97                          r11, stopped in pass 11
+057e1b9  detail route                                         6                           r11 second try, 8 threads, in pass 16 at the session's end
 ======== ============ ========= ========= ========= ========= ======= ========= =====================
 
 2 Records
@@ -69,8 +70,9 @@ The runs that decided something have a record of their own.
   layout of the r09 placement, the hotspot of the last route passes and
   the hold misses of input-port paths.
 * ``r11_release.rst``: the run from an empty build folder, the stop at
-  global-route legalization, the input-port hold guard and the detailed
-  route on 14 threads.
+  global-route legalization, the input-port hold guard, the detailed route
+  on 14 and on 8 threads, the tree's skew and the cells of the route's
+  slowest place.
 * ``r05_extracted.rst``: the first extracted timing and layout checks, on
   the placement of 85ec29a, and the wire estimate that followed.
 * ``cells.rst``: cells, flops and area by unit at each synthesis.

@@ -38,12 +38,17 @@ and a register skew of 50.8 ps at SS, over the 40 ps budget
 (`runs/r10_route.rst`). Run r11 (`runs/r11_release.rst`) adds a hold
 guard on input-port paths at global route and was built by `make signoff`
 from an empty build folder. It reached detailed routing with setup +0.5 ps
-at SS, hold +0.2 ps at FF, no overflow and no slew miss, and was stopped in
-pass 11 of the detailed route with 97 markers left, so it has no routed
-layout. No layout after r08 has been signed off, and no hand-off view is
-committed yet, so sign-off's rebuilt items fail until one is. The table
-keeps the r08 sign-off figures and names the newer runs where they
-measured a figure.
+at SS, hold +0.2 ps at FF, no overflow and no slew miss. Its detailed
+route takes longer than a working session: the first try, on 14 threads,
+was stopped in pass 11 with 97 markers left, and the second, on 8
+threads, repeated its marker counts exactly and was in pass 16 with 6
+markers left after 6.6 hours when the session ended. No layout after r08
+has been signed off, and
+no hand-off view is committed yet, so sign-off's rebuilt items fail until
+one is. The clock skew of the r11 tree (49.6 ps at SS before routing) is
+over the 40 ps budget. Its cause and the tree variants tried are in the
+r11 record. The table keeps the r08 sign-off figures and names the newer
+runs where they measured a figure.
 
 Figures are from run r08 (files of 65d1ea6, RTL of 01d8d9e) unless the table names another.
 
@@ -115,7 +120,7 @@ a line of passed and failed steps. It takes about 25 minutes on 8 threads.
 | `make check-latency`, `check-reset-x`, `check-floorplan`, `check-scan`, `check-vt`, `check-clock`, `check-scan-enable`, `check-faults` | own checks |
 | `make hold-buffers` | hold buffers by path class, clock gate and skew |
 | `make prove-row-zero` | k-induction proof that mutant survivor 111 is equivalent at the ports (about 6 minutes, outside CI) |
-| `make signoff` | everything to GDS, views and the register file report, then `signoff` and the own checks on the final layout (about 5 hours on 8 threads from a clean checkout in run r08, most of it the detailed route, 91 minutes at 26 GB, and the ECO with its new route, 127 minutes at 28 GB; the detailed route of r10 alone took 3.8 hours) |
+| `make signoff` | everything to GDS, views and the register file report, then `signoff` and the own checks on the final layout (about 5 hours on 8 threads from a clean checkout in run r08, most of it the detailed route, 91 minutes at 26 GB, and the ECO with its new route, 127 minutes at 28 GB; the detailed route of r10 alone took 3.8 hours, and that of r11 more than 6.6 hours on 8 threads) |
 | `make model` | Murphi ordering models (outside CI) |
 | `make ci` | the landing checks |
 
