@@ -35,7 +35,7 @@ Clock tree      613 s
 Global route    981 s     first try, stopped by DPL-0036
 Global route    1,732 s   second try
 Detailed route  5.1 h     first try, 14 threads, stopped in pass 11
-Detailed route  > 6.6 h   second try, 8 threads, files of 057e1b9, not finished
+Detailed route  > 7.0 h   second try, 8 threads, files of 057e1b9, not finished
 =============== ========= =====================================================
 
 2 Global route
@@ -157,11 +157,11 @@ Markers      1,313  831    674    496    368    226    97     48     18     13  
 Wall (min)   21.7   13.2   11.2   10.6   14.5   13.8   11.1   15.7   6.4    2.4    1.2    1.1
 ============ ====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
 
-Pass 16, the first of the router's passes on stubborn tiles, took 18
-minutes and was down to 6 markers at 90%. The run was still in the
-detailed route, after 6.6 hours of it, when the working session ended, so
-r11 has still no routed layout. In r10, the route of the same placement
-reached 0 markers in pass 16 after 3.8 hours.
+Passes 16 to 24 took 1 to 18 minutes each and brought the count to 3, 2
+and then 1 marker, where it stayed from pass 21. The run was in pass 25
+with 1 marker left, after 7.0 hours of detailed routing, when the working
+session ended, so r11 has still no routed layout. In r10, the route of the
+same placement reached 0 markers in pass 16 after 3.8 hours.
 
 
 5 Clock skew at the tree

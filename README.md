@@ -41,8 +41,8 @@ from an empty build folder. It reached detailed routing with setup +0.5 ps
 at SS, hold +0.2 ps at FF, no overflow and no slew miss. Its detailed
 route takes longer than a working session: the first try, on 14 threads,
 was stopped in pass 11 with 97 markers left, and the second, on 8
-threads, repeated its marker counts exactly and was in pass 16 with 6
-markers left after 6.6 hours when the session ended. No layout after r08
+threads, repeated its marker counts exactly and was in pass 25 with 1
+marker left after 7.0 hours when the session ended. No layout after r08
 has been signed off, and
 no hand-off view is committed yet, so sign-off's rebuilt items fail until
 one is. The clock skew of the r11 tree (49.6 ps at SS before routing) is
@@ -120,7 +120,7 @@ a line of passed and failed steps. It takes about 25 minutes on 8 threads.
 | `make check-latency`, `check-reset-x`, `check-floorplan`, `check-scan`, `check-vt`, `check-clock`, `check-scan-enable`, `check-faults` | own checks |
 | `make hold-buffers` | hold buffers by path class, clock gate and skew |
 | `make prove-row-zero` | k-induction proof that mutant survivor 111 is equivalent at the ports (about 6 minutes, outside CI) |
-| `make signoff` | everything to GDS, views and the register file report, then `signoff` and the own checks on the final layout (about 5 hours on 8 threads from a clean checkout in run r08, most of it the detailed route, 91 minutes at 26 GB, and the ECO with its new route, 127 minutes at 28 GB; the detailed route of r10 alone took 3.8 hours, and that of r11 more than 6.6 hours on 8 threads) |
+| `make signoff` | everything to GDS, views and the register file report, then `signoff` and the own checks on the final layout (about 5 hours on 8 threads from a clean checkout in run r08, most of it the detailed route, 91 minutes at 26 GB, and the ECO with its new route, 127 minutes at 28 GB; the detailed route of r10 alone took 3.8 hours, and that of r11 more than 7 hours on 8 threads) |
 | `make model` | Murphi ordering models (outside CI) |
 | `make ci` | the landing checks |
 
