@@ -35,7 +35,7 @@ Clock tree      613 s
 Global route    981 s     first try, stopped by DPL-0036
 Global route    1,732 s   second try
 Detailed route  5.1 h     first try, 14 threads, stopped in pass 11
-Detailed route  > 7.0 h   second try, 8 threads, files of 057e1b9, not finished
+Detailed route  > 7.1 h   second try, 8 threads, files of 057e1b9, not finished
 =============== ========= =====================================================
 
 2 Global route
@@ -158,9 +158,17 @@ Wall (min)   21.7   13.2   11.2   10.6   14.5   13.8   11.1   15.7   6.4    2.4 
 ============ ====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
 
 Passes 16 to 24 took 1 to 18 minutes each and brought the count to 3, 2
-and then 1 marker, where it stayed from pass 21. The run was in pass 25
-with 1 marker left, after 7.0 hours of detailed routing, when the working
-session ended, so r11 has still no routed layout. In r10, the route of the
+and then 1 marker, where it stayed from pass 21 to pass 32. The run was
+in pass 32 after 7.1 hours of detailed routing when the working session
+ended, so r11 has still no routed layout. The last marker is a metal
+spacing violation on M3 between ``u_opreg/_08305_`` and VDD at x = 126.9,
+y = 101.2 um, in the place of section 6.
+
+::
+
+  violation type: Metal Spacing
+          srcs: net:u_opreg/_08305_ net:VDD
+          bbox = (126.8970, 101.2330) - (126.9000, 101.2670) on Layer M3 In r10, the route of the
 same placement reached 0 markers in pass 16 after 3.8 hours.
 
 

@@ -45,7 +45,7 @@ e6eb053  global route +4.6 ps   0.0 ps    0.0 ps    0         n/a               
 e6eb053  detail route +36.2 ps  0.0 ps    -4.4 ps   n/a       0       56,564    7,893, r10, extracted, wires read first
 fa66de9  global route +0.5 ps   0.0 ps    +0.2 ps   0         n/a                         r11, port hold guard, 0 slew misses
 fa66de9  detail route                                         97                          r11, stopped in pass 11
-057e1b9  detail route                                         1                           r11 second try, 8 threads, in pass 25 at the session's end
+057e1b9  detail route                                         1                           r11 second try, 8 threads, in pass 32 at the session's end
 ======== ============ ========= ========= ========= ========= ======= ========= =====================
 
 2 Records

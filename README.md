@@ -41,8 +41,8 @@ from an empty build folder. It reached detailed routing with setup +0.5 ps
 at SS, hold +0.2 ps at FF, no overflow and no slew miss. Its detailed
 route takes longer than a working session: the first try, on 14 threads,
 was stopped in pass 11 with 97 markers left, and the second, on 8
-threads, repeated its marker counts exactly and was in pass 25 with 1
-marker left after 7.0 hours when the session ended. No layout after r08
+threads, repeated its marker counts exactly and was in pass 32 with 1
+marker left after 7.1 hours when the session ended. No layout after r08
 has been signed off, and
 no hand-off view is committed yet, so sign-off's rebuilt items fail until
 one is. The clock skew of the r11 tree (49.6 ps at SS before routing) is
