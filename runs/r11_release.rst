@@ -168,8 +168,10 @@ y = 101.2 um, in the place of section 6.
 
   violation type: Metal Spacing
           srcs: net:u_opreg/_08305_ net:VDD
-          bbox = (126.8970, 101.2330) - (126.9000, 101.2670) on Layer M3 In r10, the route of the
-same placement reached 0 markers in pass 16 after 3.8 hours.
+          bbox = (126.8970, 101.2330) - (126.9000, 101.2670) on Layer M3
+
+In r10, the route of the same placement reached 0 markers in pass 16
+after 3.8 hours.
 
 
 5 Clock skew at the tree
