@@ -69,12 +69,22 @@ puts "cts: [llength $bank_pins] bank clock pins taken off clk"
 
 # LVT buffers only. Dummy loads are left out, because the tree builder
 # looks them up in the fast corner's libraries and stops (CTS-0118).
+#
+# The tree is built without the builder's insertion delay. With it (runs
+# r10 and r11) the builder treats each clock gate's CLK pin as a sink and
+# puts delay buffers above some gates for the gated branch below (24 in
+# r11, CTS-0036); three of them stacked above five cloned array gates
+# clocked 77 registers over 310 ps and the skew over the clk registers
+# was 49.6 ps at SS. Without them the gated branches lie within 27.3 ps
+# and the ungated registers come about 75 ps early, which the balance
+# below makes up on their own leaf nets (runs/r11_release.rst, section 5).
 step_time "tree start"
 clock_tree_synthesis \
   -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable \
   -repair_clock_nets \
+  -no_insertion_delay \
   -dont_use_dummy_load
 step_time "tree built"
 report_cts -out_file $reports/cts.rpt
@@ -123,12 +133,26 @@ proc gate_of {pin} {
   return ungated
 }
 
-# Mean slow-corner arrival of the registers behind each clock gate
+# Group of a register for the balance: its clock gate, or for an ungated
+# register the clock net that drives it
+proc group_of {pin} {
+  set gate [gate_of $pin]
+  if {$gate ne "ungated"} {
+    return $gate
+  }
+  return "net:[[[sta::sta_to_db_pin $pin] getNet] getName]"
+}
+
+# Mean slow-corner arrival of the registers of each group, with the
+# groups' clock pins kept in group_pins
 proc gate_arrivals {} {
   lassign [::clock_arrival::measure clk] name pins means
   set groups {}
+  set ::group_pins {}
   dict for {pin corners} $pins {
-    dict lappend groups [gate_of $pin] [expr {[dict get $corners slow] * 1e12}]
+    set group [group_of $pin]
+    dict lappend groups $group [expr {[dict get $corners slow] * 1e12}]
+    dict lappend ::group_pins $group [get_full_name $pin]
   }
   return [dict map {gate values} $groups {
     expr {[tcl::mathop::+ {*}$values] / [llength $values]}
@@ -140,19 +164,28 @@ proc gate_arrivals {} {
 # =============================================================================
 
 # The tree builder times each gated branch from the gate down but leaves
-# the gates' own spread. A gate whose registers are clocked more than
-# gate_tolerance ahead of the median gets delay buffers on its clock input,
-# one for each 25 ps.
-set gate_tolerance 15
+# the gates' own spread, and the ungated registers, which hang on the
+# tree's leaves with no gate between, come early. A group clocked more
+# than gate_tolerance ahead of the median gets delay buffers, one for each
+# 25 ps: on the gate's clock input, or for ungated registers between their
+# leaf net and their clock pins. On the placement of run r11 this gave
+# 31.7 ps of skew at SS after timing repair, against 49.6 ps with the
+# builder's insertion delay and a tolerance of 15 ps.
+set gate_tolerance 10
 set gate_means     [gate_arrivals]
 set median         [lindex [lsort -real [dict values $gate_means]] [expr {[dict size $gate_means] / 2}]]
 set balance_report [open $reports/gate_balance.txt w]
 puts $balance_report [format "median of %d gate groups %.1f ps at the slow corner" [dict size $gate_means] $median]
 dict for {gate mean} $gate_means {
   set count [expr {round(($median - $mean) / 25.0)}]
-  if {$gate eq "ungated" || $median - $mean <= $gate_tolerance || $count < 1} continue
+  if {$median - $mean <= $gate_tolerance || $count < 1} continue
+  if {[string match net:* $gate]} {
+    set loads [get_pins [dict get $::group_pins $gate]]
+  } else {
+    set loads [get_pins $gate/CLK]
+  }
   for {set index 0} {$index < $count} {incr index} {
-    insert_buffer -load_pins [get_pins $gate/CLK] -buffer_cell BUFx4_ASAP7_75t_L \
+    insert_buffer -load_pins $loads -buffer_cell BUFx4_ASAP7_75t_L \
       -buffer_name clock_delay -net_name clock_delay
   }
   puts $balance_report [format "%-44s %6.1f ps, %d delay buffers" $gate $mean $count]
@@ -303,7 +336,9 @@ estimate_parasitics -placement
 # of the kit is rectangle-only, and a double-width trunk in run r09 left
 # 876 rectangle-only markers and 3.4 times run r08's spacing markers on M4
 # to M6 after the first detailed-route pass, which took twice the CPU time
-# of run r08's and converged far more slowly.
+# of run r08's and converged far more slowly. The delay chains of the
+# balance above are short and local and keep the default rule; on the
+# placement of run r11 they would have put 184 more nets on the rule.
 create_ndr -name clock_trunk -spacing {M4:M7 *2}
 set trunk_nets 0
 set frontier [list [$clock_port getNet]]
@@ -316,7 +351,9 @@ while {[llength $frontier]} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set name [[$inst getMaster] getName]
-      if {[string match BUF* $name]} {
+      if {[string match clock_delay* [$inst getName]]} {
+        continue
+      } elseif {[string match BUF* $name]} {
         lappend below [[$inst findITerm Y] getNet]
       } elseif {![string match ICG* $name]} {
         set trunk 0

@@ -38,10 +38,11 @@ proc step_time {name} {
 }
 
 # Legalization with a second try. In the first try of run r11, two wire
-# buffers that repair put in the ports region (67% full) found no free site
-# within the placer's default reach of 500 sites and 100 rows, and the stage
-# stopped. The cells that fail are listed, and the second try reaches
-# across the region.
+# buffers that repair put over a bank (u_bank3, on a net that crosses it)
+# found no free site outside the regions within the placer's default reach
+# of 500 sites and 100 rows, and the stage stopped. The cells
+# that fail are listed, and the second try reaches across the block (2,000
+# by 400 um), which still takes the nearest free site.
 proc legalize {} {
   set log $::reports/legalize.log
   if {![catch {tee -file $log detailed_placement}]} {

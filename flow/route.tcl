@@ -35,15 +35,22 @@ if {![grt::have_routes]} {
 # =============================================================================
 
 # Detailed routing is most of the flow's time (r10: 22.9 CPU hours in
-# 17 passes on 8 threads). It runs on 8 threads: on 14 (run r11's first
-# route) pass 0 took 9.6 CPU hours and 46.7 min of wall time against 3.5
-# CPU hours on 8, and the late passes, with a few hundred markers in one
-# small area, run on one thread whatever the count. The count stays fixed,
-# since a run repeats exactly only at the same count.
-set_thread_count 8
+# 17 passes on 8 threads). It runs on 14 threads. On the same global
+# route (run r11), 14 threads took 20 to 30% less wall time than 8 in
+# each of the first passes and 25 to 30% more CPU time; the late passes,
+# with a few hundred markers in one small area, run on one thread
+# whatever the count. The count stays fixed, since a run repeats exactly
+# only at the same count.
+#
+# The passes end at 30. In run r11 the count fell to 1 marker in pass 21
+# and stayed there to pass 32, where the router's default of 64 passes
+# would have gone on for hours. Markers left after pass 30 fail the
+# stage below, with the routed database kept for the ECO.
+set_thread_count 14
 detailed_route \
   -output_drc           $reports/drc.rpt \
   -drc_report_iter_step 10 \
+  -droute_end_iter      30 \
   -verbose              1
 step_time "detailed routed"
 
