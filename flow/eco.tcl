@@ -86,9 +86,44 @@ foreach corner {slow fast} {
 set misses [electrical_misses]
 puts $summary "routed, extracted:     $misses slew and capacitance misses"
 
+# Signal nets named in the DRC markers that the route stage left. The
+# route stops at pass 30, and a net in a marker is routed again here.
+proc marker_nets {report} {
+  set names {}
+  if {![file exists $report]} {
+    error "eco: $report is missing"
+  }
+  set channel [open $report]
+  while {[gets $channel line] >= 0} {
+    set line [string trim $line]
+    if {![string match "srcs:*" $line]} {
+      continue
+    }
+    # Split on blanks, since a list would drop the escapes in bus names
+    foreach source [lrange [regexp -all -inline {\S+} $line] 1 end] {
+      if {![string match net:* $source]} {
+        continue
+      }
+      set net [$::block findNet [string range $source 4 end]]
+      if {$net eq "NULL"} {
+        error "eco: marker names an unknown net, $source"
+      }
+      if {[$net getSigType] ni {POWER GROUND} && [$net getName] ni $names} {
+        lappend names [$net getName]
+      }
+    }
+  }
+  close $channel
+  return $names
+}
+set route_marker_nets [marker_nets [file dirname $input_odb]/reports/drc.rpt]
+puts $summary "routed:                [llength $route_marker_nets] signal nets in the route stage's DRC markers"
+puts "eco: [llength $route_marker_nets] signal nets in the route stage's DRC markers: $route_marker_nets"
+
 proc is_clean {misses} {
   return [expr {[setup_slack slow] >= 0 && [setup_slack fast] >= 0 &&
-                [hold_slack slow] >= 0 && [hold_slack fast] >= 0 && $misses == 0}]
+                [hold_slack slow] >= 0 && [hold_slack fast] >= 0 && $misses == 0 &&
+                [llength $::route_marker_nets] == 0}]
 }
 
 # Flavour swaps come first, since they need no routing: setup to a margin
@@ -160,21 +195,24 @@ puts $summary "repair added or resized [llength $changed] cells"
 puts "eco: repair added or resized [llength $changed] cells"
 
 # Nets whose pins changed or moved are counted, and their global routes
-# redone
+# redone, with the nets of the route stage's markers
 set after   [net_signatures]
-set touched 0
+set touched {}
 dict for {name pins} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins || $name in $route_marker_nets} {
     set net  [$block findNet $name]
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
-    incr touched
+    lappend touched $name
   }
 }
-puts $summary "repair touched $touched nets"
-puts "eco: repair touched $touched nets"
+puts $summary "repair touched [llength $touched] nets"
+puts "eco: repair touched [llength $touched] nets"
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 step_time "globally routed"
 
@@ -182,41 +220,62 @@ step_time "globally routed"
 # Detailed route, antennas and fill
 # =============================================================================
 
-# Every net's wires are destroyed and the whole block is routed again on
-# its global routes. A detailed route on top of the old wires stopped
-# with DRT-1231 (a pin without access point) on pins of untouched nets,
-# up to 10 um from any new cell, once an attempt (run r07).
-set destroyed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-puts $summary "wires of $destroyed nets destroyed for the new detailed route"
-puts "eco: wires of $destroyed nets destroyed for the new detailed route"
 write_db $out/repaired.odb
 
-detailed_route \
-  -output_drc           $reports/drc.rpt \
-  -drc_report_iter_step 10 \
-  -verbose              1
-step_time "detailed routed"
-
+# The touched nets are routed with every other wire held (eco_route, ECO
+# runbook section 3). A plain detailed route of the block with only these
+# nets unrouted stopped with DRT-1231 on pins of untouched nets (runbook,
+# section 1.3). Should eco_route stop, the wires of every net are
+# destroyed and the whole block is routed again on its global routes, as
+# this stage did before.
+source flow/eco_route.tcl
 set markers 0
-set channel [open $reports/drc.rpt]
-while {[gets $channel line] >= 0} {
-  if {[string match "violation type:*" [string trim $line]]} {
-    incr markers
+if {![catch {eco_route $touched $reports/route} message]} {
+  set released {}
+  if {[file exists $reports/route/released_nets.txt]} {
+    set channel  [open $reports/route/released_nets.txt]
+    set released [split [string trim [read $channel]] \n]
+    close $channel
   }
+  puts $summary "eco_route: [llength $touched] touched nets and [llength $released] released nets routed, every other wire held"
+  puts "eco: eco_route routed [llength $touched] touched nets and [llength $released] released nets"
+  step_time "touched nets routed"
+} else {
+  puts $summary "eco_route stopped: $message"
+  puts "eco: eco_route stopped: $message"
+  puts "eco: the whole block is routed again"
+
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts $summary "wires of $destroyed nets destroyed for the new detailed route"
+  puts "eco: wires of $destroyed nets destroyed for the new detailed route"
+
+  detailed_route \
+    -output_drc           $reports/drc.rpt \
+    -drc_report_iter_step 10 \
+    -droute_end_iter      30 \
+    -verbose              1
+  step_time "detailed routed"
+
+  set channel [open $reports/drc.rpt]
+  while {[gets $channel line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr markers
+    }
+  }
+  close $channel
+  puts $summary "detailed route: $markers DRC markers"
+  puts "eco: detailed route left $markers DRC markers"
 }
-close $channel
-puts $summary "detailed route: $markers DRC markers"
-puts "eco: detailed route left $markers DRC markers"
 
 # As in the route stage: the kit gives no antenna rules and no diode, so
 # the count is recorded and any violation stops the stage
