@@ -22,6 +22,7 @@ ORFS       := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
               NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
 
 RTL        := $(sort $(wildcard rtl/*.sv))
+ECO_ROUTE  := flow/eco_route.tcl flow/eco_route_scratch.tcl flow/eco_route_check.tcl scripts/def_patches.py
 SDC        := flow/mxu_func.sdc flow/mxu_flow.sdc
 SETUP      := flow/setup.tcl
 
@@ -62,7 +63,7 @@ $(BUILD)/place/inputs.sha256:     $(BUILD)/pdn/mxu.odb flow/place.tcl flow/scan_
 $(BUILD)/cts/inputs.sha256:       $(BUILD)/place/mxu.odb flow/cts.tcl flow/backend.tcl $(SETUP) $(SDC) FORCE ; $(stamp)
 $(BUILD)/grt/inputs.sha256:       $(BUILD)/cts/mxu.odb flow/grt.tcl flow/backend.tcl $(SETUP) $(SDC) FORCE ; $(stamp)
 $(BUILD)/route/inputs.sha256:     $(BUILD)/grt/mxu.odb flow/route.tcl flow/backend.tcl $(SETUP) $(SDC) FORCE ; $(stamp)
-$(BUILD)/eco/inputs.sha256:       $(BUILD)/route/mxu.odb $(BUILD)/route/mxu.spef flow/eco.tcl flow/flavour.tcl flow/backend.tcl $(SETUP) $(SDC) FORCE ; $(stamp)
+$(BUILD)/eco/inputs.sha256:       $(BUILD)/route/mxu.odb $(BUILD)/route/mxu.spef flow/eco.tcl flow/flavour.tcl $(ECO_ROUTE) flow/backend.tcl $(SETUP) $(SDC) FORCE ; $(stamp)
 $(BUILD)/swap/inputs.sha256:      $(BUILD)/eco/mxu.odb $(BUILD)/eco/mxu.spef flow/swap.tcl flow/flavour.tcl flow/backend.tcl $(SETUP) $(SDC) FORCE ; $(stamp)
 $(BUILD)/final/inputs.sha256:     $(BUILD)/swap/mxu.odb flow/final.tcl $(SETUP) FORCE ; $(stamp)
 $(BUILD)/views/inputs.sha256:     $(BUILD)/final/mxu.odb flow/views.tcl flow/mxu_func.sdc flow/mxu_shift.sdc FORCE ; $(stamp)
@@ -154,7 +155,7 @@ $(BUILD)/regfile/regfile.rpt: $(BUILD)/final/mxu.odb $(BUILD)/swap/mxu.spef flow
 ECO_PATCH ?= eco/cpl_tag_invert.tcl
 .PHONY: eco-metal
 eco-metal: $(BUILD)/eco_metal/check_base.log
-$(BUILD)/eco_metal/inputs.sha256: $(BUILD)/final/mxu.odb flow/eco_metal.tcl $(ECO_PATCH) flow/backend.tcl $(SETUP) $(SDC) FORCE ; $(stamp)
+$(BUILD)/eco_metal/inputs.sha256: $(BUILD)/final/mxu.odb flow/eco_metal.tcl $(ECO_PATCH) $(ECO_ROUTE) flow/backend.tcl $(SETUP) $(SDC) FORCE ; $(stamp)
 $(BUILD)/eco_metal/mxu.odb: $(BUILD)/eco_metal/inputs.sha256
 	@mkdir -p $(@D)/reports
 	ECO_PATCH=$(ECO_PATCH) $(TIMED) $(OPENROAD) flow/eco_metal.tcl 2>&1 | tee $(@D)/eco_metal.log
