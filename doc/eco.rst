@@ -12,11 +12,18 @@ Andesite-MXU ECO Runbook
 The ECO stage (``make eco``, ``flow/eco.tcl``) repairs the routed block on
 its extracted wires. It reads the route stage's database and SPEF, repairs
 slew, capacitance, setup and hold, and legalizes the new and resized cells
-around cells that stay where they are. It then destroys the wires of every
-signal net and routes the whole block again on its global routes (7,322 s
-at 8 threads and 28 GB in run r08), runs the antenna check, places fill,
-extracts and writes ``build/mxu/eco/mxu.odb`` and ``mxu.spef`` for the
-flavour swap stage.
+around cells that stay where they are. It then routes the touched nets
+with every other wire held (``eco_route``, section 3). Should
+``eco_route`` stop with an error, the stage destroys the wires of every
+signal net and routes the whole block again on its global routes, as it
+did up to ba7be7d (7,322 s at 8 threads and 28 GB in run r08). It then
+runs the antenna check, places fill, extracts and writes
+``build/mxu/eco/mxu.odb`` and ``mxu.spef`` for the flavour swap stage.
+
+The route stage stops at pass 30 and keeps a database with markers. The
+ECO stage reads that stage's marker report: signal nets named in a marker
+count as touched and are routed again, and a layout with such markers is
+never written unchanged.
 
 Before it adds or resizes any cell, the stage tries threshold-voltage swaps
 (``flow/flavour.tcl``), which keep each cell's outline and pins and so need
@@ -28,10 +35,10 @@ to the repair below, since a swap does not mend them. On the r08 route
 input the swaps moved 2 cells and left the FF hold miss at -5.0 ps, so that
 input still needs the repair.
 
-An incremental route of only the touched nets is the aim, for closure and
-for metal-only changes after release. It was built and run on a copy of the
-r08 input (sections 1.2 to 1.4) and still stops with DRT-1231 in its third
-pass, so the committed stage keeps the full route until that is solved.
+A plain incremental route, with only the touched nets unrouted, was built
+and run on a copy of the r08 input (sections 1.2 to 1.4) and stops with
+DRT-1231 in its third pass. The stage therefore uses ``eco_route``, which
+reads no old wire as a regular net.
 
 Each corner's SPEF is read before the SDC. The SDC places the ``op_*`` port
 budgets at the register whose clock arrival is nearest the mean, and it
@@ -251,8 +258,10 @@ the file after its edits, with the block loaded and
 ``platform_dir`` set, and calls ``eco_route NETS REPORTS``. The routed
 result is left in the loaded block, and the stage then goes on with fill,
 extraction and ``write_db``. Supply nets in the list are left to the power
-grid. ``flow/eco_metal.tcl`` calls it. ``flow/eco.tcl`` does not yet, and
-still routes the whole block again after a repair.
+grid. ``flow/eco_metal.tcl`` and ``flow/eco.tcl`` call it. In the scratch
+session the global route of the changed nets goes on through overflow
+(``-allow_congestion``), because the held shapes take most tracks where
+the block is dense and only its guides are used.
 
 3.1 Steps
 ---------
@@ -383,12 +392,12 @@ ECO stage, antennas, fill and extraction        not run
                                                 file, passes on an unchanged layout
 ``eco_route``                                   on a small design only (section 3.3), not on
                                                 the block
+``flow/eco.tcl`` with ``eco_route``             not run
 ``flow/eco_metal.tcl`` with ``eco_route``       not run
 =============================================== ===================================================
 
-The incremental ECO route is therefore not yet proven to finish: the rule of
-section 1.3 covers the first pass, and a later pass can still stop on an
-untouched net. The committed stage routes the whole block again. The metal-only change of ``cpl_tag[0]`` has not been routed, and
+The incremental ECO route is therefore not yet proven on the block. The
+committed stage routes the whole block again when ``eco_route`` stops. The metal-only change of ``cpl_tag[0]`` has not been routed, and
 whether the router leaves the wires of every unnamed net in place during a
 metal-only change is not yet known. Sign-off of a metal-only change needs
 its own configuration with a ``[frozen]`` table against the final layout.
