@@ -1,0 +1,111 @@
+.. =============================================================================
+.. r12_tree.rst  Closure run: clock tree without the builder's insertion delay
+.. =============================================================================
+
+=================================================
+Run r12: Clock Tree Without the Insertion Delay
+=================================================
+
+1 Run
+=====
+
+Run r12 is ``make signoff`` in the clean checkout of run r11, started
+again with the files of ba7be7d. Synthesis, scan swap, floorplan, grid
+and placement have the same inputs as in r11, so their stamps held and
+the placement is r11's (and r10's). The clock tree, the global route and
+every stage after them were redone. The tree stage, global route and
+the stages after the route ran on 8 threads, the detailed route on 14.
+Every timing figure rests on the bank's typical-only Liberty view, so each
+slack is an estimate.
+
+The changes against r11 are these.
+
+* The tree is built with ``-no_insertion_delay`` and the ungated
+  registers are balanced on their leaf nets (section 2).
+* The detailed route runs on 14 threads and stops at pass 30.
+* The ECO stage routes the touched nets with every other wire held
+  (``eco_route``), with the full route as its fallback, and treats nets
+  in the route stage's markers as touched.
+
+2 Clock tree
+============
+
+In r11 the tree builder treated each clock gate's CLK pin as a sink and
+put 24 delay buffers above gates for the gated branch below. Three of them
+stacked above five cloned array gates clocked 77 registers later than
+310 ps, and the skew over the 7,052 ``clk`` registers was 49.6 ps at SS
+(run r11, section 5). Built without the builder's insertion delay, the
+gated branches lie within 27.3 ps, and the 270 ungated registers (row
+path, scheduler, reset synchronizers, spare flops) come about 75 ps early.
+The gate balance now also groups ungated registers by the leaf net that
+clocks them, and puts delay buffers (BUFx4, one for each 25 ps) between
+that net and their clock pins. The tolerance before a group gets buffers
+is 10 ps (15 ps before). The delay chains keep the default routing rule.
+
+The figures are the tree stage's own report on placement wires.
+
+================================ ================ ================
+Figure                           r11 tree         r12 tree
+================================ ================ ================
+clk skew at SS                   49.6 ps          31.7 ps
+clk skew at FF                   not recorded     20.1 ps
+clk mean arrival at SS           not recorded     295.6 ps
+clk arrivals at SS               272.9 to 322.5   278.7 to 310.3
+Builder's delay buffers          24               0
+Balance delay buffers            1                277 (92 leaf nets, 1 gate)
+Nets on the trunk rule           111              165
+Hold buffers at the tree         822              848
+Setup WNS at SS after repair     +5.4 ps          +10.4 ps
+Hold WNS at FF after repair      +0.1 ps          -0.1 ps (TNS -0.1 ps)
+Cells without taps               56,292           56,581
+================================ ================ ================
+
+The 277 balance buffers are three for nearly every leaf net that clocks
+ungated registers, about three registers a net. A chain shared by the
+leaves of one region would take fewer; that was not tried.
+
+::
+
+  median of 297 gate groups 290.9 ps at the slow corner
+  net:clknet_leaf_131_clk                       220.8 ps, 3 delay buffers
+  u_array/g_column\[1\].u_gate_dot/u_icg        277.0 ps, 1 delay buffers
+  clk     slow  mean arrival  295.6 ps, earliest  278.7 ps, latest  310.3 ps, skew  31.7 ps, 7052 registers
+  clk     fast  mean arrival  183.7 ps, earliest  173.8 ps, latest  193.9 ps, skew  20.1 ps, 7052 registers
+
+3 Global route
+==============
+
+The global route had no overflow and no legalization failure; the
+second, wider legalization try of r11 was not needed. Repair added 129
+slew buffers and 5 hold buffers, the 6 ps guard on input-port paths
+found 118 endpoints and added 105 hold buffers (71 in r11), and the three
+electrical rounds found 18, 4 and 8 misses at their starts and left none.
+
+::
+
+  global route, before repair: slow  setup WNS    -39.0 ps TNS     -707.4 ps, hold WNS     10.1 ps TNS        0.0 ps
+  global route, before repair: fast  setup WNS    222.8 ps TNS        0.0 ps, hold WNS     -3.8 ps TNS      -21.4 ps
+  global route, after repair:  slow  setup WNS      1.6 ps TNS        0.0 ps, hold WNS     19.8 ps TNS        0.0 ps
+  global route, after repair:  fast  setup WNS    243.6 ps TNS        0.0 ps, hold WNS      0.1 ps TNS        0.0 ps
+  global route, after repair:  0 slew and capacitance misses
+
+Before repair, setup at SS read -39.0 ps against r11's -61.9 ps, and
+after it +1.6 ps against +0.5 ps. The stage took 1,132 s.
+
+4 Detailed route
+================
+
+The detailed route ran on 14 threads with the machine otherwise idle.
+Its first four passes took about two thirds of the wall time of r11's
+first try on 14 threads, with about the same markers, so the slower
+passes of r11 seem to have come from the load that shared the machine
+with them; this was not measured further.
+
+============ ========== ========== ========== ========== ======= =======
+Pass         0          1          2          3          4       5
+============ ========== ========== ========== ========== ======= =======
+r11 markers  38,416     11,382     10,024     2,525      1,313   831
+r12 markers  38,124     11,060     9,757      2,259      1,177   886
+r12 wall     29.5 min   43.1 min   38.5 min   33.2 min   17.6    12.5
+r12 CPU      6.0 h      8.9 h      7.9 h      5.2 h      1.8 h   0.7 h
+============ ========== ========== ========== ========== ======= =======
