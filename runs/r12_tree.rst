@@ -96,7 +96,7 @@ after it +1.6 ps against +0.5 ps. The stage took 1,132 s.
 ================
 
 The detailed route ran on 14 threads with the machine otherwise idle.
-Its first four passes took about two thirds of the wall time of r11's
+Its first four passes took about 70% of the wall time of r11's
 first try on 14 threads, with about the same markers, so the slower
 passes of r11 seem to have come from the load that shared the machine
 with them; this was not measured further.

@@ -46,6 +46,8 @@ e6eb053  detail route +36.2 ps  0.0 ps    -4.4 ps   n/a       0       56,564    
 fa66de9  global route +0.5 ps   0.0 ps    +0.2 ps   0         n/a                         r11, port hold guard, 0 slew misses
 fa66de9  detail route                                         97                          r11, stopped in pass 11
 057e1b9  detail route                                         1                           r11 second try, 8 threads, in pass 32 at the session's end
+ba7be7d  clock tree   +10.4 ps  0.0 ps    -0.1 ps   n/a       n/a     56,581    7,883 with tree, r12, skew 31.7 ps at SS
+ba7be7d  global route +1.6 ps   0.0 ps    +0.1 ps   0         n/a                         r12, 0 slew misses
 ======== ============ ========= ========= ========= ========= ======= ========= =====================
 
 2 Records
@@ -73,6 +75,9 @@ The runs that decided something have a record of their own.
   global-route legalization, the input-port hold guard, the detailed route
   on 14 and on 8 threads, the tree's skew and the cells of the route's
   slowest place.
+* ``r12_tree.rst``: the clock tree without the builder's insertion delay,
+  with the ungated registers balanced on their leaf nets, and its global
+  and detailed route on r11's placement.
 * ``r05_extracted.rst``: the first extracted timing and layout checks, on
   the placement of 85ec29a, and the wire estimate that followed.
 * ``cells.rst``: cells, flops and area by unit at each synthesis.
