@@ -200,8 +200,11 @@ described in the run records (runs/).
      - Clock gates are cloned and placed at their registers, the trunk has a
        double-spacing rule (double width was dropped after run r09, whose
        detailed route it slowed to half speed), and the specification (section 9)
-       sets a skew budget of 40 ps.
-     - ``make check-clock`` (fails above 40 ps), run r09: 49.6 ps at SS on estimated wires at the tree stage
+       sets a skew budget of 40 ps. From run r12 the tree is built without
+       the builder's insertion delay, whose delay buffers above five array
+       gates made the late tail, and the ungated registers get delay
+       buffers on their leaf nets to meet the gated branches.
+     - ``make check-clock`` (fails above 40 ps); run r09: 49.6 ps at SS on estimated wires at the tree stage; run r12: 31.7 ps at SS and 20.1 ps at FF on estimated wires at the tree stage (runs/r12_tree.rst, section 2). Not yet measured on a final layout.
    * - R-4
      - 7,805 hold buffers, 12.7% of the cells, 1,407 of them from the last
        ECO. 6,110 sat on shift paths from QN to SI and 1,688 behind input

@@ -46,9 +46,15 @@ marker left after 7.1 hours when the session ended. No layout after r08
 has been signed off, and
 no hand-off view is committed yet, so sign-off's rebuilt items fail until
 one is. The clock skew of the r11 tree (49.6 ps at SS before routing) is
-over the 40 ps budget. Its cause and the tree variants tried are in the
-r11 record. The table keeps the r08 sign-off figures and names the newer
-runs where they measured a figure.
+over the 40 ps budget; its cause and the tree variants tried are in the
+r11 record. Run r12 (`runs/r12_tree.rst`, files of ba7be7d, the same
+placement) builds the tree without the tree builder's insertion delay and
+balances the ungated registers on their leaf nets: 31.7 ps at SS and
+20.1 ps at FF on estimated wires at the tree stage, 848 hold buffers. It
+reached detailed routing with setup +1.6 ps at SS, hold +0.1 ps at FF, no
+overflow and no slew miss, and its detailed route runs on 14 threads. The
+table keeps the r08 sign-off figures and names the newer runs where they
+measured a figure.
 
 Figures are from run r08 (files of 65d1ea6, RTL of 01d8d9e) unless the table names another.
 
