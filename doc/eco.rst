@@ -59,12 +59,14 @@ Setting                           Value        Reason
 Slew and capacitance margin       10%          new nets are timed on estimates, not extraction
 Setup margin                      5 ps         flavour swaps mend what is left
 Setup TNS repair                  100%         every failing endpoint
-Hold margin                       8 ps         every wire changes in the new route (2 ps when
-                                                only touched nets are routed again)
+Hold margin                       2 ps         only touched nets get new wires (8 ps up to
+                                                ba7be7d, when every wire changed in the new
+                                                route; a fallback full route relies on the
+                                                swap stage's hold swaps)
 Padding, new and resized cells    1 site       room for neighbours' pin access
 ================================= ============ ===============================================
 
-In run r08 the new route took 4.7 ps of the 8 ps margin at FF.
+In run r08 the new full route took 4.7 ps of the 8 ps margin at FF.
 
 1.2 Cells that stay, incremental version
 ----------------------------------------
