@@ -109,3 +109,41 @@ r12 markers  38,124     11,060     9,757      2,259      1,177   886
 r12 wall     29.5 min   43.1 min   38.5 min   33.2 min   17.6    12.5
 r12 CPU      6.0 h      8.9 h      7.9 h      5.2 h      1.8 h   0.7 h
 ============ ========== ========== ========== ========== ======= =======
+
+The later passes ran on one to four threads, in the place where the
+routes of r10 and r11 ended.
+
+============ ====== ====== ====== ====== ====== ====== ======
+Pass         6      7      8      9      10     11     12
+============ ====== ====== ====== ====== ====== ====== ======
+r11 markers  674    496    368    226    97     48     18
+r12 markers  730    672    650    571    376    172
+r12 wall     10.4   11.5   15.4   16.6   18.5   14.5
+============ ====== ====== ====== ====== ====== ====== ======
+
+All 376 markers after pass 10 but 24 lie in two 10 um squares, x = 120
+to 140 um and y = 100 to 110 um (229 and 124 markers): end-of-line
+keep-out (192), metal spacing (58), short (50), end-of-line spacing
+(49) and cut spacing (19), on M2 (130), M4 (120) and M3 (83). They name
+logic nets of ``u_opreg`` (655 times), the gated clock nets of its
+registers (36) and its scan enable branch (16). The square x = 130 to
+140 um, y = 100 to 110 um holds 77.3% cell area and 3,334 pins on the
+global-route database of r12, against 78.6% and 3,337 pins in r11, and
+no other square of the block passes 67% or 2,900 pins. The density is
+the same as in r11, and the route still needs many more passes there, so
+this place decides the route's length whatever the tree does.
+
+The cells of that square drive the register file's read ports and write
+multiplexers: of its 442 logic cells, the fan-out cones end on register
+D pins (212), the store unit's data registers (154 and 154), the array
+columns' B registers (150) and the array's A registers (125). In the
+global placement of r11 the square below it, whose rows end at bank 3's
+north edge (y = 96.48 um), was packed to 91% of its free area, and
+legalization pushed its cells north into this square.
+
+A placement with a partial blockage of 40% over x = 118 to 150 um,
+y = 96.5 to 114 um during global placement only was tried in a work tree
+of its own. Its first legalization failed on four flops of array column
+7 (DPL-0036), and it was not taken further. Spreading this square, for
+example by a region edge that keeps clear of bank 3 or a lower target
+density for the read multiplexers, is the next fix for routing time.
