@@ -121,7 +121,7 @@ r12 markers  730    672    650    571    376    172
 r12 wall     10.4   11.5   15.4   16.6   18.5   14.5
 ============ ====== ====== ====== ====== ====== ====== ======
 
-All 376 markers after pass 10 but 24 lie in two 10 um squares, x = 120
+All 376 markers after pass 10 but 23 lie in two 10 um squares, x = 120
 to 140 um and y = 100 to 110 um (229 and 124 markers): end-of-line
 keep-out (192), metal spacing (58), short (50), end-of-line spacing
 (49) and cut spacing (19), on M2 (130), M4 (120) and M3 (83). They name
