@@ -141,9 +141,26 @@ global placement of r11 the square below it, whose rows end at bank 3's
 north edge (y = 96.48 um), was packed to 91% of its free area, and
 legalization pushed its cells north into this square.
 
-A placement with a partial blockage of 40% over x = 118 to 150 um,
-y = 96.5 to 114 um during global placement only was tried in a work tree
-of its own. Its first legalization failed on four flops of array column
-7 (DPL-0036), and it was not taken further. Spreading this square, for
-example by a region edge that keeps clear of bank 3 or a lower target
-density for the read multiplexers, is the next fix for routing time.
+Three placements with a partial blockage over the corner during global
+placement were tried in a work tree of their own; none is committed.
+
+================================================ ==============================================
+Blockage                                         Result
+================================================ ==============================================
+x 123.4 to 156.6, y 96.5 to 112 um, 45%, kept    placement check failed on cells inside it
+                                                 (DPL-0033)
+x 118 to 150, y 96.5 to 114 um, 40%, removed     first legalization failed on four flops of
+after global placement                           array column 7 (DPL-0036)
+x 123.4 to 150, y 96.5 to 112 um, 45%, removed   densest square 61.0% and 747 pins at placement
+after global placement                           (the square above, 69.0% and 3,177 pins in
+                                                 r11, under 57%); setup +1.8 ps at SS; tree
+                                                 +5.0 ps; global route stopped with 71 slew and
+                                                 capacitance misses after the three electrical
+                                                 rounds (17, 89 and 19 at their starts), on
+                                                 register file read nets and one array B input
+================================================ ==============================================
+
+The third screen spreads the square, but its read nets then need more
+repair than the electrical rounds give, so it is not yet a fix. Spreading
+the square with repair that converges, or a region edge that keeps
+clear of bank 3, is the next fix for routing time.
