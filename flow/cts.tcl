@@ -184,9 +184,14 @@ dict for {gate mean} $gate_means {
   } else {
     set loads [get_pins $gate/CLK]
   }
+  # The nets get a prefix of their own: insert_buffer numbers buffers and
+  # nets from one counter, so with one prefix 260 of run r12's 277 delay
+  # nets took the name of another delay buffer, the SPEF reader then took
+  # their nodes for that buffer's pins (STA-1652), and a netlist with a
+  # net and an instance of one name is not legal Verilog.
   for {set index 0} {$index < $count} {incr index} {
     insert_buffer -load_pins $loads -buffer_cell BUFx4_ASAP7_75t_L \
-      -buffer_name clock_delay -net_name clock_delay
+      -buffer_name clock_delay -net_name clock_delay_net
   }
   puts $balance_report [format "%-44s %6.1f ps, %d delay buffers" $gate $mean $count]
 }
