@@ -113,13 +113,28 @@ r12 CPU      6.0 h      8.9 h      7.9 h      5.2 h      1.8 h   0.7 h
 The later passes ran on one to four threads, in the place where the
 routes of r10 and r11 ended.
 
-============ ====== ====== ====== ====== ====== ====== ======
-Pass         6      7      8      9      10     11     12
-============ ====== ====== ====== ====== ====== ====== ======
-r11 markers  674    496    368    226    97     48     18
-r12 markers  730    672    650    571    376    172
-r12 wall     10.4   11.5   15.4   16.6   18.5   14.5
-============ ====== ====== ====== ====== ====== ====== ======
+============ ====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
+Pass         6      7      8      9      10     11     12     13     14     15     16     17
+============ ====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
+r11 markers  674    496    368    226    97     48     18     13     13     13     3      3
+r12 markers  730    672    650    571    376    172    134    48     10     8      8      11
+r12 wall     10.4   11.5   15.4   16.6   18.5   14.5   17.5   13.1   7.1    1.4    1.1    8.8
+============ ====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
+
+Pass 18 left 11 markers and pass 19 (11 minutes) left 1, which stayed
+through pass 30, each of those passes under a minute. The route stopped
+at pass 30 as the stage sets it, after 5 hours 25 minutes (36.8 CPU
+hours, 26.6 GB peak), and the stage took 19,886 s with fill and
+extraction. The marker is metal spacing on M3 between a repair net and
+bank 3's obstruction, at the bank's north edge:
+
+::
+
+  violation type: Metal Spacing
+          srcs: inst:u_bank3/u_ram net:net5652
+          bbox = (126.9360, 96.4800) - (126.9540, 96.4930) on Layer M3
+
+The stage kept the database and its SPEF and failed, as written.
 
 All 376 markers after pass 10 but 23 lie in two 10 um squares, x = 120
 to 140 um and y = 100 to 110 um (229 and 124 markers): end-of-line
@@ -164,3 +179,30 @@ The third screen spreads the square, but its read nets then need more
 repair than the electrical rounds give, so it is not yet a fix. Spreading
 the square with repair that converges, or a region edge that keeps
 clear of bank 3, is the next fix for routing time.
+
+5 Routed layout
+===============
+
+The route stage's report on its own extraction reads as follows.
+
+::
+
+  detailed route, extracted:   slow  setup WNS     37.4 ps TNS        0.0 ps, hold WNS     11.7 ps TNS        0.0 ps
+  detailed route, extracted:   fast  setup WNS    268.0 ps TNS        0.0 ps, hold WNS     -0.2 ps TNS       -0.2 ps
+  clk     slow  mean arrival  287.9 ps, earliest  267.5 ps, latest  300.0 ps, skew  32.6 ps, 7052 registers
+  clk     fast  mean arrival  182.1 ps, earliest  168.9 ps, latest  191.1 ps, skew  22.1 ps, 7052 registers
+  largest clock slew at a register 29.9 ps (slow corner, u_array/g_column[7].b_q[4]$_DFF_P_/CLK)
+  cells 56836 without taps, 7913.0 um2, 1739 on clock nets, 955 hold buffers, SLVT 0.1%
+
+These figures are not sound for the delay chains of the tree. The tree
+stage named the balance's buffers and nets from one prefix, and
+insert_buffer numbers both from one counter, so 260 of the 277 delay nets
+carry the name of another delay buffer. Reading the SPEF, the timer took
+those nets' nodes for that buffer's pins and dropped them (STA-1652, over
+1,000 warnings), so the chains' wires are not in the skew or in the
+timing of the ungated registers, and a netlist of this layout would hold
+a net and an instance of one name, which is not legal Verilog. The tree
+stage now gives the nets a prefix of their own (0381c6a); on r11's
+placement that tree is otherwise the same (31.7 ps at SS, 847 hold
+buffers) with no such collision. This layout is therefore a trial of the
+stages after the route, and the next build starts again from the tree.
