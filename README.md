@@ -52,8 +52,15 @@ placement) builds the tree without the tree builder's insertion delay and
 balances the ungated registers on their leaf nets: 31.7 ps at SS and
 20.1 ps at FF on estimated wires at the tree stage, 848 hold buffers. It
 reached detailed routing with setup +1.6 ps at SS, hold +0.1 ps at FF, no
-overflow and no slew miss, and its detailed route runs on 14 threads. The
-table keeps the r08 sign-off figures and names the newer runs where they
+overflow and no slew miss. Its detailed route, on 14 threads, stopped at
+pass 30 after 5.4 hours with 1 marker, spent mostly in one register file
+square above bank 3; on its own extraction it read setup +37.4 ps at SS,
+hold -0.2 ps at FF and 32.6 ps of skew at SS. Those figures are not sound:
+260 of the tree's delay nets shared a name with a delay buffer, so the
+SPEF reader dropped their parasitics, and the tree stage now names them
+apart (0381c6a). The r12 layout serves as a trial of the ECO stage with
+`eco_route`, and the next build starts again from the tree. The table
+keeps the r08 sign-off figures and names the newer runs where they
 measured a figure.
 
 Figures are from run r08 (files of 65d1ea6, RTL of 01d8d9e) unless the table names another.
@@ -126,7 +133,7 @@ a line of passed and failed steps. It takes about 25 minutes on 8 threads.
 | `make check-latency`, `check-reset-x`, `check-floorplan`, `check-scan`, `check-vt`, `check-clock`, `check-scan-enable`, `check-faults` | own checks |
 | `make hold-buffers` | hold buffers by path class, clock gate and skew |
 | `make prove-row-zero` | k-induction proof that mutant survivor 111 is equivalent at the ports (about 6 minutes, outside CI) |
-| `make signoff` | everything to GDS, views and the register file report, then `signoff` and the own checks on the final layout (about 5 hours on 8 threads from a clean checkout in run r08, most of it the detailed route, 91 minutes at 26 GB, and the ECO with its new route, 127 minutes at 28 GB; the detailed route of r10 alone took 3.8 hours, and that of r11 more than 7 hours on 8 threads) |
+| `make signoff` | everything to GDS, views and the register file report, then `signoff` and the own checks on the final layout (about 5 hours on 8 threads from a clean checkout in run r08, most of it the detailed route, 91 minutes at 26 GB, and the ECO with its new route, 127 minutes at 28 GB; the detailed route of r10 alone took 3.8 hours, that of r11 more than 7 hours on 8 threads, and that of r12 5.4 hours on 14) |
 | `make model` | Murphi ordering models (outside CI) |
 | `make ci` | the landing checks |
 
