@@ -48,6 +48,7 @@ fa66de9  detail route                                         97                
 057e1b9  detail route                                         1                           r11 second try, 8 threads, in pass 32 at the session's end
 ba7be7d  clock tree   +10.4 ps  0.0 ps    -0.1 ps   n/a       n/a     56,581    7,883 with tree, r12, skew 31.7 ps at SS
 ba7be7d  global route +1.6 ps   0.0 ps    +0.1 ps   0         n/a                         r12, 0 slew misses
+ba7be7d  detail route +37.4 ps  0.0 ps    -0.2 ps   n/a       1       56,836    7,913, r12, 14 threads, 5.4 h; delay-chain parasitics dropped
 ======== ============ ========= ========= ========= ========= ======= ========= =====================
 
 2 Records
