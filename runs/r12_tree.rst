@@ -206,3 +206,43 @@ stage now gives the nets a prefix of their own (0381c6a); on r11's
 placement that tree is otherwise the same (31.7 ps at SS, 847 hold
 buffers) with no such collision. This layout is therefore a trial of the
 stages after the route, and the next build starts again from the tree.
+
+6 ECO stage on the r12 layout
+=============================
+
+The ECO stage (files of 2194369) was run on the routed r12 layout as a
+trial of ``eco_route`` on the block, on 8 threads. It read the route's
+SPEF before the SDC (the delay-chain parasitics were dropped as in
+section 5) and found hold at FF at -0.2 ps, one path under zero, which the
+flavour swaps did not mend, and the route stage's marker net
+``net5652``. Repair with 2 ps of hold margin added 2 slew buffers and 5
+hold buffers (7 cells added or resized) and touched 15 nets, the marker
+net among them, in 207 s to the incremental global route.
+
+::
+
+  eco: routed, extracted: fast  setup WNS    271.8 ps TNS        0.0 ps, hold WNS     -0.2 ps TNS       -0.2 ps
+  eco: 1 signal nets in the route stage's DRC markers: net5652
+  eco: repair added or resized 7 cells
+  eco: repair touched 15 nets
+  eco_route: 15 nets to route, 0 supply nets left out, 57709 held
+  eco_route: round 1, scratch session done at 697 s
+  eco_route: detailed route left 0 DRC markers
+  eco_route: held wires in the scratch session: 57709 nets, 0 differ
+  eco_route: wires of 15 nets copied at 698 s
+  eco_route: round 1, check of the block: 11 markers on changed nets, 1069 on others
+
+The first round of ``eco_route`` took 15.3 minutes: 11.5 minutes for the
+DEF, the held shapes and the scratch session (3,065,257 obstructions; its
+detailed route took 8.3 minutes, 25.6 GB peak, 299 markers after the
+first pass, 5 after the second, 0 after the third) and 3.7 minutes for the
+check of the block. No held wire changed. The check of the block then
+found 11 markers that name only one changed net, ``u_store/net11701``
+(end-of-line keep-out, end-of-line spacing and metal spacing on M2 at
+y = 139.66 to 139.68 um, at x = 124.5, 126.5 and 137.3 um), and 1,069
+markers that name no changed net (end-of-line keep-out on M2 and M3 most
+of them), where the route stage's router reported 1. A marker that names
+only changed nets releases no held net, so the next round routes the
+same nets again. Whether those markers stand in the layout or come from
+the check's DEF copy was not found; the comparison of copied wires with
+the scratch session's runs only after the rounds.
