@@ -392,13 +392,23 @@ ECO stage, antennas, fill and extraction        not run
 ``flow/eco_metal.tcl``, no spare cells          yes, stops with no unused spare inverter
 ``eco/check_base.tcl``                          yes, fails on one moved cell and on a missing
                                                 file, passes on an unchanged layout
-``eco_route``                                   on a small design only (section 3.3), not on
-                                                the block
-``flow/eco.tcl`` with ``eco_route``             not run
+``eco_route``                                   on a small design (section 3.3), and once on
+                                                the block, below
+``flow/eco.tcl`` with ``eco_route``             run r12's routed layout: 7 cells, 15 nets, one
+                                                round in 15.3 min (scratch route 8.3 min,
+                                                25.6 GB), no held wire changed; the check of
+                                                the block left 11 markers on one changed net
+                                                and 1,069 on unchanged nets, against the
+                                                route stage's 1 (runs/r12_tree.rst, section 6)
 ``flow/eco_metal.tcl`` with ``eco_route``       not run
 =============================================== ===================================================
 
-The incremental ECO route is therefore not yet proven on the block. The
+The incremental ECO route is therefore not yet proven on the block. Its
+first round there took 15.3 minutes and held every other wire, but the
+check of the block named 11 markers on one changed net, which release no
+held net, so the further rounds route the same nets again; whether those
+markers, and the 1,069 on unchanged nets that the router did not report,
+stand in the layout or come from the check's DEF copy is open. The
 committed stage routes the whole block again when ``eco_route`` stops. The metal-only change of ``cpl_tag[0]`` has not been routed, and
 whether the router leaves the wires of every unnamed net in place during a
 metal-only change is not yet known. Sign-off of a metal-only change needs
