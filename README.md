@@ -127,7 +127,7 @@ a line of passed and failed steps. It takes about 25 minutes on 8 threads.
 | `make synth`, `floorplan`, `pdn`, `place` | flow stages, each redone when the content of its inputs changes |
 | `make bench`, `mutants`, `coverage` | `signoff` on the testbench |
 | `make early` | `signoff --early` on the placed database |
-| `make cts`, `grt`, `route`, `eco`, `swap`, `final` | clock tree, global route with repair, detailed route with fill, ECO on extracted wires with a new detailed route, flavour swaps for setup with no wire change, final database with GDS |
+| `make cts`, `grt`, `route`, `eco`, `swap`, `final` | clock tree, global route with repair, detailed route with fill (ending at pass 30), ECO on extracted wires that routes the touched nets with every other wire held (`eco_route`) and the whole block again only if that stops, flavour swaps for setup with no wire change, final database with GDS |
 | `make views` | hand-off views under `build/mxu/views/`: GDS, LEF abstract, SS and FF Liberty (one corner a session, no driving cell), netlists with and without physical cells, SPEF per corner, SDC per mode, scan chain description, and the table comparing each model's port timing with the flat timing; the text views are committed under `views/` and compared by sign-off |
 | `make regfile` | register file report on the final layout |
 | `make check-latency`, `check-reset-x`, `check-floorplan`, `check-scan`, `check-vt`, `check-clock`, `check-scan-enable`, `check-faults` | own checks |
