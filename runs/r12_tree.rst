@@ -246,3 +246,9 @@ only changed nets releases no held net, so the next round routes the
 same nets again. Whether those markers stand in the layout or come from
 the check's DEF copy was not found; the comparison of copied wires with
 the scratch session's runs only after the rounds.
+
+The second round repeated the first exactly (scratch session 14.8
+minutes, the same 11 and 1,069 markers). The stage was stopped by hand
+before its third round, since that would repeat them too and the stage
+would then route the whole block again, which does not fit the working
+session. The r12 layout therefore has no ECO result.
