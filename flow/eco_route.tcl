@@ -194,6 +194,7 @@ proc eco_route {nets reports} {
   # changed nets in the next round.
   set released {}
   for {set round 1} {$round <= 3} {incr round} {
+    set released_before [llength $released]
     set channel [open $reports/changed_nets.txt w]
     puts $channel [join [dict keys $changed] \n]
     close $channel
@@ -329,6 +330,11 @@ proc eco_route {nets reports} {
     puts "eco_route: round $round, check of the block: [llength $markers] markers on changed nets, $existing on others"
     if {[llength $markers] == 0} {
       break
+    }
+    # A round that releases no held net would route the same nets again
+    # and repeat its markers, as run r12's second round did
+    if {[llength $released] == $released_before} {
+      error "eco_route: [llength $markers] DRC markers on changed nets and no held net to release, see $reports/check_drc_$round.rpt"
     }
     puts "eco_route: released for the next round: $released"
   }
