@@ -299,7 +299,10 @@ A marker of step 6 that names a changed net releases the held signal nets
 that it names. They are routed with the changed nets in the next round, and
 are listed in ``released_nets.txt``. In the test runs every such marker was
 a corner spacing violation, which the detailed router had not reported
-against the special wires and obstructions. Three rounds are allowed.
+against the special wires and obstructions. Three rounds are allowed. A
+round whose markers on changed nets release no held net stops the
+procedure at once, since the next round would route the same nets and
+repeat them (run r12).
 
 3.2 Tool limits
 ---------------
