@@ -295,8 +295,34 @@ Only the named nets' wires in the loaded block are changed, so its regions,
 groups, non-default rules, dont_touch flags and supply nets stay as they
 are.
 
-A marker of step 6 that names a changed net releases the held signal nets
-that it names. They are routed with the changed nets in the next round, and
+``check_drc`` and the detailed router do not judge alike. On run r12's
+routed block, as the route stage wrote it, the router's last pass left 1
+marker and ``check_drc`` found 1,078 (643 end-of-line keep-out markers on
+one net, 154 same-net spacing, 97 corner spacing between two nets and
+others); on a DEF of it, 1,069. On the scratch session's own DEF,
+``check_drc`` found the same 11 markers on ``u_store/net11701`` as on the
+block after the copy, on a net that the router had just routed in that
+session with no marker. Step 6 therefore sorts the markers that name a
+changed net:
+
+* A marker that also names a held net releases that net.
+* A marker that names changed nets only is checked again on the scratch
+  session's DEF, in a window 5 um wider than the marker on each side
+  (overlapping windows merged). If ``check_drc`` finds it there too, it
+  does not come from holding the other wires: it is written to
+  ``check_only_markers.txt`` and left to sign-off's DRC of the GDS.
+  Otherwise it counts. On r12's scratch DEF a window 3 um wider than the
+  11 markers found none of them, and windows 5 and 8 um wider found all 11
+  (2 to 14 GB, 1 to 2 minutes a window).
+
+The sorting was run on r12's reports of the first round: 0 markers counted
+and 11 left to sign-off. With two markers added by hand to the report (a
+same-net spacing marker on ``u_store/net11701`` at a place with no shape,
+and a corner spacing marker between it and the held ``u_store/net9481``)
+both were counted.
+
+A marker of step 6 that counts releases the held signal nets that it
+names. They are routed with the changed nets in the next round, and
 are listed in ``released_nets.txt``. In the test runs every such marker was
 a corner spacing violation, which the detailed router had not reported
 against the special wires and obstructions. Three rounds are allowed. A
@@ -402,17 +428,20 @@ ECO stage, antennas, fill and extraction        not run
                                                 25.6 GB), no held wire changed; the check of
                                                 the block left 11 markers on one changed net
                                                 and 1,069 on unchanged nets, against the
-                                                route stage's 1 (runs/r12_tree.rst, section 6)
+                                                route stage's 1 (runs/r12_tree.rst, section 6);
+                                                the sorting of section 3.1 was run afterwards
+                                                on that round's reports only
 ``flow/eco_metal.tcl`` with ``eco_route``       not run
 =============================================== ===================================================
 
 The incremental ECO route is therefore not yet proven on the block. Its
 first round there took 15.3 minutes and held every other wire, but the
-check of the block named 11 markers on one changed net, which release no
-held net, so the further rounds route the same nets again; whether those
-markers, and the 1,069 on unchanged nets that the router did not report,
-stand in the layout or come from the check's DEF copy is open. The
-committed stage routes the whole block again when ``eco_route`` stops. The metal-only change of ``cpl_tag[0]`` has not been routed, and
+check of the block named 11 markers on one changed net, which released no
+held net, so the further rounds routed the same nets again. Those markers
+are ``check_drc``'s own: it finds them on the scratch session's DEF too,
+where the router passed the net, and it finds 1,078 of the same kinds on
+the route stage's own block. Whether sign-off's DRC finds any of them in
+a GDS has not been seen on run r12. The committed stage routes the whole block again when ``eco_route`` stops. The metal-only change of ``cpl_tag[0]`` has not been routed, and
 whether the router leaves the wires of every unnamed net in place during a
 metal-only change is not yet known. Sign-off of a metal-only change needs
 its own configuration with a ``[frozen]`` table against the final layout.

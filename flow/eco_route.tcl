@@ -147,6 +147,151 @@ proc eco_route_peak_memory {} {
   return [format "%.2f GB" [expr {$kilobytes / 1048576.0}]]
 }
 
+# Markers of a check_drc report as {key sources bbox}: the key is the
+# marker's type, sources and box as written, the box {x1 y1 x2 y2} in
+# microns
+proc eco_route_read_markers {file} {
+  set markers {}
+  set type    ""
+  set sources ""
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    set line [string trim $line]
+    if {[string match "violation type:*" $line]} {
+      set type $line
+    } elseif {[string match "srcs:*" $line]} {
+      set sources $line
+    } elseif {[regexp {^bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+      lappend markers [list "$type|$sources|$line" $sources [list $x1 $y1 $x2 $y2]]
+    } elseif {$line ne ""} {
+      error "eco_route: unparsed line in $file: $line"
+    }
+  }
+  close $channel
+  return $markers
+}
+
+# Net names in a marker's sources. The line is split on blanks, since a
+# list would drop the escapes in bus names.
+proc eco_route_marker_nets {sources} {
+  set names {}
+  foreach source [lrange [regexp -all -inline {\S+} $sources] 1 end] {
+    if {[string match net:* $source]} {
+      lappend names [string range $source 4 end]
+    }
+  }
+  return $names
+}
+
+# Markers of the block check of one round (check_drc_ROUND.rpt) as three
+# lists: markers that name a changed net and count, markers that name
+# changed nets only and that check_drc also finds on the scratch DEF, and
+# the number of markers that name no changed net
+proc eco_route_judge {changed reports round units} {
+  set on_changed {}
+  set existing   0
+  foreach marker [eco_route_read_markers $reports/check_drc_$round.rpt] {
+    set named 0
+    foreach name [eco_route_marker_nets [lindex $marker 1]] {
+      if {[dict exists $changed $name]} {
+        set named 1
+      }
+    }
+    if {$named} {
+      lappend on_changed $marker
+    } else {
+      incr existing
+    }
+  }
+
+  # check_drc and the detailed router do not judge alike: on run r12's
+  # routed block the router left 1 marker and check_drc found 1,078,
+  # and on the scratch session's own DEF check_drc found 11 markers on
+  # a net that the router had just routed with none. A marker that names
+  # changed nets only, and that check_drc also finds on the scratch
+  # session's DEF, where the router routed those nets and passed them,
+  # does not come from holding the other wires; it is listed in
+  # check_only_markers.txt and left to sign-off's DRC of the GDS. A
+  # marker that names a held net always releases it.
+  set markers    {}
+  set check_only {}
+  set own        {}
+  foreach marker $on_changed {
+    set held_named 0
+    foreach name [eco_route_marker_nets [lindex $marker 1]] {
+      if {![dict exists $changed $name]} {
+        set held_named 1
+      }
+    }
+    if {$held_named} {
+      lappend markers $marker
+    } else {
+      lappend own $marker
+    }
+  }
+  # Windows: each marker's box 5 um wider on each side, overlapping
+  # windows merged. On run r12's scratch DEF a window 3 um wider than the
+  # markers of u_store/net11701 found none of them, and windows 5 and
+  # 8 um wider found all 11.
+  set windows {}
+  foreach marker $own {
+    lassign [lindex $marker 2] x1 y1 x2 y2
+    lappend windows [list [expr {$x1 - 5.0}] [expr {$y1 - 5.0}] [expr {$x2 + 5.0}] [expr {$y2 + 5.0}]]
+  }
+  set merged 1
+  while {$merged} {
+    set merged 0
+    set result {}
+    foreach window $windows {
+      lassign $window x1 y1 x2 y2
+      set joined 0
+      for {set i 0} {$i < [llength $result]} {incr i} {
+        lassign [lindex $result $i] u1 v1 u2 v2
+        if {$x1 <= $u2 && $u1 <= $x2 && $y1 <= $v2 && $v1 <= $y2} {
+          lset result $i [list [expr {min($x1, $u1)}] [expr {min($y1, $v1)}] [expr {max($x2, $u2)}] [expr {max($y2, $v2)}]]
+          set joined 1
+          set merged 1
+          break
+        }
+      }
+      if {!$joined} {
+        lappend result $window
+      }
+    }
+    set windows $result
+  }
+  set in_scratch {}
+  set index 0
+  foreach window $windows {
+    incr index
+    set ::env(ECO_ROUTE_CHECK_DEF)    $reports/routed.def
+    set ::env(ECO_ROUTE_CHECK_REPORT) $reports/check_drc_scratch_${round}_$index.rpt
+    set ::env(ECO_ROUTE_CHECK_BOX)    [lmap value $window {expr {round($value * $units)}}]
+    if {[catch {exec openroad -no_init -exit flow/eco_route_check.tcl >& $reports/check_scratch_${round}_$index.log}]} {
+      error "eco_route: the check session of the scratch DEF failed, see $reports/check_scratch_${round}_$index.log"
+    }
+    unset ::env(ECO_ROUTE_CHECK_BOX)
+    foreach marker [eco_route_read_markers $reports/check_drc_scratch_${round}_$index.rpt] {
+      dict set in_scratch [lindex $marker 0] 1
+    }
+  }
+  if {[llength $own] > 0} {
+    foreach marker $own {
+      if {[dict exists $in_scratch [lindex $marker 0]]} {
+        lappend check_only [lindex $marker 0]
+      } else {
+        lappend markers $marker
+      }
+    }
+  }
+  set channel [open $reports/check_only_markers.txt [expr {$round == 1 ? "w" : "a"}]]
+  foreach key $check_only {
+    puts $channel "round $round\t$key"
+  }
+  close $channel
+  return [list $markers $check_only $existing]
+}
+
 # =============================================================================
 # Route
 # =============================================================================
@@ -288,36 +433,16 @@ proc eco_route {nets reports} {
     # check_drc in one session reported the first one's markers again.
     # Markers that name no changed net stood before the change.
     write_def -version 5.8 $reports/after.def
+    set ::env(ECO_ROUTE_CHECK_DEF)    $reports/after.def
     set ::env(ECO_ROUTE_CHECK_REPORT) $reports/check_drc_$round.rpt
+    unset -nocomplain ::env(ECO_ROUTE_CHECK_BOX)
     if {[catch {exec openroad -no_init -exit flow/eco_route_check.tcl >& $reports/check_$round.log}]} {
       error "eco_route: the check session failed, see $reports/check_$round.log"
     }
-    set markers  {}
-    set existing 0
-    set channel [open $reports/check_drc_$round.rpt]
-    while {[gets $channel line] >= 0} {
-      set line [string trim $line]
-      if {![string match "srcs:*" $line]} {
-        continue
-      }
-      # Split on blanks, since a list would drop the escapes in bus names
-      set names {}
-      set named 0
-      foreach source [lrange [regexp -all -inline {\S+} $line] 1 end] {
-        if {[string match net:* $source]} {
-          set name [string range $source 4 end]
-          lappend names $name
-          if {[dict exists $changed $name]} {
-            set named 1
-          }
-        }
-      }
-      if {!$named} {
-        incr existing
-        continue
-      }
-      lappend markers $line
-      foreach name $names {
+    lassign [eco_route_judge $changed $reports $round [$block getDbUnitsPerMicron]] markers check_only existing
+    puts "eco_route: round $round, check of the block: [llength $check_only] markers on changed nets that check_drc also finds on the scratch DEF"
+    foreach marker $markers {
+      foreach name [eco_route_marker_nets [lindex $marker 1]] {
         set net [$block findNet $name]
         if {![dict exists $changed $name] && [$net getSigType] ni {POWER GROUND}} {
           dict set changed $name 1
@@ -326,7 +451,6 @@ proc eco_route {nets reports} {
         }
       }
     }
-    close $channel
     puts "eco_route: round $round, check of the block: [llength $markers] markers on changed nets, $existing on others"
     if {[llength $markers] == 0} {
       break
