@@ -302,24 +302,27 @@ one net, 154 same-net spacing, 97 corner spacing between two nets and
 others); on a DEF of it, 1,069. On the scratch session's own DEF,
 ``check_drc`` found the same 11 markers on ``u_store/net11701`` as on the
 block after the copy, on a net that the router had just routed in that
-session with no marker. Step 6 therefore sorts the markers that name a
+session with no marker. A bare ``check_drc`` reports false markers at the
+edges of its tiles (sign-off's routing check leaves those out), and the
+tiles move with the window that it is given: on r12's scratch DEF a window
+3 um wider than those 11 markers found none of them, and windows 5 and
+8 um wider found all 11. Step 6 therefore sorts the markers that name a
 changed net:
 
 * A marker that also names a held net releases that net.
-* A marker that names changed nets only is checked again on the scratch
-  session's DEF, in a window 5 um wider than the marker on each side
-  (overlapping windows merged). If ``check_drc`` finds it there too, it
-  does not come from holding the other wires: it is written to
-  ``check_only_markers.txt`` and left to sign-off's DRC of the GDS.
-  Otherwise it counts. On r12's scratch DEF a window 3 um wider than the
-  11 markers found none of them, and windows 5 and 8 um wider found all 11
-  (2 to 14 GB, 1 to 2 minutes a window).
+* A marker that names changed nets only is checked again in a window 5 um
+  wider than the marker on each side (overlapping windows merged), on the
+  block's DEF and on the scratch session's DEF, which holds the same wires
+  of the changed nets. It counts when the block's window finds it and the
+  scratch's does not. Otherwise it is written to ``check_only_markers.txt``
+  and left to sign-off's check of the routing. A window takes 1 to 2
+  minutes and 2 to 14 GB.
 
 The sorting was run on r12's reports of the first round: 0 markers counted
-and 11 left to sign-off. With two markers added by hand to the report (a
-same-net spacing marker on ``u_store/net11701`` at a place with no shape,
-and a corner spacing marker between it and the held ``u_store/net9481``)
-both were counted.
+and 11 left to sign-off, all 11 found on the scratch DEF too. On a copy of
+that round's block DEF with two M2 pieces added to ``u_store/net11701``
+7 nm apart, and the same-net spacing marker that a window check found
+between them added to the report, that marker counted.
 
 A marker of step 6 that counts releases the held signal nets that it
 names. They are routed with the changed nets in the next round, and

@@ -207,12 +207,15 @@ proc eco_route_judge {changed reports round units} {
   # check_drc and the detailed router do not judge alike: on run r12's
   # routed block the router left 1 marker and check_drc found 1,078,
   # and on the scratch session's own DEF check_drc found 11 markers on
-  # a net that the router had just routed with none. A marker that names
-  # changed nets only, and that check_drc also finds on the scratch
-  # session's DEF, where the router routed those nets and passed them,
-  # does not come from holding the other wires; it is listed in
-  # check_only_markers.txt and left to sign-off's DRC of the GDS. A
-  # marker that names a held net always releases it.
+  # a net that the router had just routed with none. A bare check_drc
+  # reports false markers at the edges of its tiles, which move with the
+  # window it is given. A marker that names a held net always releases
+  # it. A marker that names changed nets only is checked again in a
+  # window over it, on the block's DEF and on the scratch session's DEF,
+  # which holds the same wires of the changed nets: it counts when the
+  # block's window finds it and the scratch's does not. Otherwise it does
+  # not come from holding the other wires, and it is listed in
+  # check_only_markers.txt and left to sign-off's check of the routing.
   set markers    {}
   set check_only {}
   set own        {}
@@ -260,33 +263,37 @@ proc eco_route_judge {changed reports round units} {
     }
     set windows $result
   }
-  set in_scratch {}
+  # Each window is checked on the block's DEF and on the scratch DEF
+  set found {after {} scratch {}}
   set index 0
   foreach window $windows {
     incr index
-    set ::env(ECO_ROUTE_CHECK_DEF)    $reports/routed.def
-    set ::env(ECO_ROUTE_CHECK_REPORT) $reports/check_drc_scratch_${round}_$index.rpt
-    set ::env(ECO_ROUTE_CHECK_BOX)    [lmap value $window {expr {round($value * $units)}}]
-    if {[catch {exec openroad -no_init -exit flow/eco_route_check.tcl >& $reports/check_scratch_${round}_$index.log}]} {
-      error "eco_route: the check session of the scratch DEF failed, see $reports/check_scratch_${round}_$index.log"
-    }
-    unset ::env(ECO_ROUTE_CHECK_BOX)
-    foreach marker [eco_route_read_markers $reports/check_drc_scratch_${round}_$index.rpt] {
-      dict set in_scratch [lindex $marker 0] 1
-    }
-  }
-  if {[llength $own] > 0} {
-    foreach marker $own {
-      if {[dict exists $in_scratch [lindex $marker 0]]} {
-        lappend check_only [lindex $marker 0]
-      } else {
-        lappend markers $marker
+    foreach {label def} [list after $reports/after.def scratch $reports/routed.def] {
+      set ::env(ECO_ROUTE_CHECK_DEF)    $def
+      set ::env(ECO_ROUTE_CHECK_REPORT) $reports/check_drc_${label}_${round}_$index.rpt
+      set ::env(ECO_ROUTE_CHECK_BOX)    [lmap value $window {expr {round($value * $units)}}]
+      if {[catch {exec openroad -no_init -exit flow/eco_route_check.tcl >& $reports/check_${label}_${round}_$index.log}]} {
+        error "eco_route: the window check of $def failed, see $reports/check_${label}_${round}_$index.log"
+      }
+      unset ::env(ECO_ROUTE_CHECK_BOX)
+      foreach marker [eco_route_read_markers $reports/check_drc_${label}_${round}_$index.rpt] {
+        dict set found $label [lindex $marker 0] 1
       }
     }
   }
+  foreach marker $own {
+    set key [lindex $marker 0]
+    if {[dict exists $found after $key] && ![dict exists $found scratch $key]} {
+      lappend markers $marker
+    } elseif {[dict exists $found scratch $key]} {
+      lappend check_only [list "also on the scratch DEF" $key]
+    } else {
+      lappend check_only [list "not found in the window" $key]
+    }
+  }
   set channel [open $reports/check_only_markers.txt [expr {$round == 1 ? "w" : "a"}]]
-  foreach key $check_only {
-    puts $channel "round $round\t$key"
+  foreach entry $check_only {
+    puts $channel "round $round\t[join $entry \t]"
   }
   close $channel
   return [list $markers $check_only $existing]
@@ -440,7 +447,7 @@ proc eco_route {nets reports} {
       error "eco_route: the check session failed, see $reports/check_$round.log"
     }
     lassign [eco_route_judge $changed $reports $round [$block getDbUnitsPerMicron]] markers check_only existing
-    puts "eco_route: round $round, check of the block: [llength $check_only] markers on changed nets that check_drc also finds on the scratch DEF"
+    puts "eco_route: round $round, check of the block: [llength $check_only] markers on changed nets only, left to sign-off, see $reports/check_only_markers.txt"
     foreach marker $markers {
       foreach name [eco_route_marker_nets [lindex $marker 1]] {
         set net [$block findNet $name]
