@@ -434,13 +434,19 @@ ECO stage, antennas, fill and extraction        not run
                                                 route stage's 1 (runs/r12_tree.rst, section 6);
                                                 the sorting of section 3.1 was run afterwards
                                                 on that round's reports only
+``flow/eco.tcl`` with ``eco_route``, run r13    7 cells, 15 nets, one round; 0 markers counted,
+                                                11 left to sign-off, no held wire changed;
+                                                stage 1,467 s, ``eco_route`` 1,050 s
 ``flow/eco_metal.tcl`` with ``eco_route``       not run
 =============================================== ===================================================
 
-The incremental ECO route is therefore not yet proven on the block. Its
-first round there took 15.3 minutes and held every other wire, but the
-check of the block named 11 markers on one changed net, which released no
-held net, so the further rounds routed the same nets again. Those markers
+In run r13 the stage routed its 15 touched nets in one round of
+``eco_route`` and wrote the block in 1,467 s, with every other wire held.
+Sign-off of that layout has not run yet, so the incremental ECO route is
+not yet proven at sign-off. In run r12 the first round took 15.3 minutes
+and held every other wire, but the check of the block named 11 markers on
+one changed net, which released no held net, so the further rounds routed
+the same nets again. Those markers
 are ``check_drc``'s own: it finds them on the scratch session's DEF too,
 where the router passed the net, and it finds 1,078 of the same kinds on
 the route stage's own block. Whether sign-off's DRC finds any of them in

@@ -49,6 +49,10 @@ fa66de9  detail route                                         97                
 ba7be7d  clock tree   +10.4 ps  0.0 ps    -0.1 ps   n/a       n/a     56,581    7,883 with tree, r12, skew 31.7 ps at SS
 ba7be7d  global route +1.6 ps   0.0 ps    +0.1 ps   0         n/a                         r12, 0 slew misses
 ba7be7d  detail route +37.4 ps  0.0 ps    -0.2 ps   n/a       1       56,836    7,913, r12, 14 threads, 5.4 h; delay-chain parasitics dropped
+83d6e69  clock tree   +10.4 ps  0.0 ps    -0.1 ps   n/a       n/a     56,581    7,883 with tree, r13, delay nets named apart
+83d6e69  global route +1.6 ps   0.0 ps    +0.1 ps   0         n/a                         r13, as r12
+16d4f4f  detail route +35.3 ps  0.0 ps    +0.1 ps   n/a       1       56,836    7,913, r13, 14 threads, 6.1 h, skew 33.0 ps at SS
+6a44e02  ECO          +35.3 ps  0.0 ps    +2.1 ps   n/a       0       56,843    7,914, r13, eco_route, 15 nets, 1,467 s
 ======== ============ ========= ========= ========= ========= ======= ========= =====================
 
 2 Records
@@ -79,6 +83,9 @@ The runs that decided something have a record of their own.
 * ``r12_tree.rst``: the clock tree without the builder's insertion delay,
   with the ungated registers balanced on their leaf nets, and its global
   and detailed route on r11's placement.
+* ``r13_eco.rst``: the tree rebuilt with its delay nets named apart, the
+  route, the ECO stage with ``eco_route`` and a screen of global route
+  layer adjustments.
 * ``r05_extracted.rst``: the first extracted timing and layout checks, on
   the placement of 85ec29a, and the wire estimate that followed.
 * ``cells.rst``: cells, flops and area by unit at each synthesis.

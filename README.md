@@ -58,10 +58,17 @@ square above bank 3; on its own extraction it read setup +37.4 ps at SS,
 hold -0.2 ps at FF and 32.6 ps of skew at SS. Those figures are not sound:
 260 of the tree's delay nets shared a name with a delay buffer, so the
 SPEF reader dropped their parasitics, and the tree stage now names them
-apart (0381c6a). The r12 layout serves as a trial of the ECO stage with
-`eco_route`, and the next build starts again from the tree. The table
-keeps the r08 sign-off figures and names the newer runs where they
-measured a figure.
+apart (0381c6a). The r12 layout served as a trial of the ECO stage with
+`eco_route`. Run r13 (`runs/r13_eco.rst`) rebuilt the tree with the delay
+nets named apart and routed the same placement again in 6.1 hours, with 1
+marker after pass 30. On the route stage's extraction it reads setup
++35.3 ps at SS, hold +0.1 ps at FF and a skew of 33.0 ps at SS. Its ECO
+stage added 7 cells and routed the 15 touched nets in one round of
+`eco_route`, with every other wire held: 1,467 s for the stage, setup
++35.3 ps at SS, hold +2.1 ps at FF, no slew miss, 960 hold buffers. The
+final layout, views and sign-off of r13 had not run when this was
+written. The table keeps the r08 sign-off figures and names the newer
+runs where they measured a figure.
 
 Figures are from run r08 (files of 65d1ea6, RTL of 01d8d9e) unless the table names another.
 
@@ -72,14 +79,14 @@ Figures are from run r08 (files of 65d1ea6, RTL of 01d8d9e) unless the table nam
 | Slew | 320 ps | 178 pins over at SS, worst 793 ps on register file SE pins (pending) | r08, 65d1ea6 |
 | Static IR drop per rail | at most 3% (2% for the block) | VDD 0.59%, VSS 0.73% | r08, sign-off |
 | Power, sustained workload at TT | none set | 39.4 mW | r08, sign-off |
-| Clock skew over the clk registers | 40 ps at SS (specification, section 9) | 83.8 ps at SS (sign-off), 89.5 ps (`make check-clock`); r10 routed 50.8 ps at SS, 30.8 ps at FF (route stage report) | r08; r10 |
+| Clock skew over the clk registers | 40 ps at SS (specification, section 9) | 83.8 ps at SS (sign-off), 89.5 ps (`make check-clock`); r13 after the ECO 33.0 ps at SS, 21.7 ps at FF (ECO stage report) | r08; r13 |
 | Port skew, clk | 55.6 ps | 42.5 ps at SS | r08, sign-off |
 | Clock insertion delay, clk | 400 ps (specification, section 9) | 358.8 ps at SS | r08, `make check-clock` |
-| Hold buffers | 300 per 1,000 flops (specification, section 10.5) | 7,805 (1,100 per 1,000 flops); r10 routed 929 (130 per 1,000 registers) | r08, `make hold-buffers`; r10 route stage |
+| Hold buffers | 300 per 1,000 flops (specification, section 10.5) | 7,805 (1,100 per 1,000 flops); r13 after the ECO 960 (136 per 1,000 registers) | r08, `make hold-buffers`; r13 ECO stage |
 | Spare cells | about 1% of cell area | none; r09 and r10 568 cells in 71 groups, 73.5 um2 | r08; r09 |
 | Issue to first row write into a bank | at most 8 cycles | 6 cycles | 01d8d9e, `make check-latency` |
 | Sustained workload | at most 9 cycles per OPA | 8.57 | r08 sign-off |
-| Cells | about 52,000 | 52,034 after synthesis, 61,672 routed; r10 56,564 routed | r08; r10 |
+| Cells | about 52,000 | 52,034 after synthesis, 61,672 routed; r13 56,843 after the ECO | r08; r13 |
 | Utilization at the floorplan | 56% | 55.97% | 01d8d9e, `make check-floorplan` |
 | Aspect ratio, outline | at most 1.3, fixed at freeze | 1.0, 158.76 x 158.76 um | 01d8d9e |
 | SLVT share of cells | at most 25% | 0.17% | r08, `make check-vt` |
