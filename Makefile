@@ -22,7 +22,7 @@ ORFS       := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
               NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
 
 RTL        := $(sort $(wildcard rtl/*.sv))
-ECO_ROUTE  := flow/eco_route.tcl flow/eco_route_scratch.tcl flow/eco_route_check.tcl scripts/def_patches.py
+ECO_ROUTE  := flow/layers.tcl flow/eco_route.tcl flow/eco_route_scratch.tcl flow/eco_route_check.tcl scripts/def_patches.py
 SDC        := flow/mxu_func.sdc flow/mxu_flow.sdc
 SETUP      := flow/setup.tcl
 
@@ -60,12 +60,12 @@ $(BUILD)/scan_swap/inputs.sha256: $(BUILD)/synth/mxu.v flow/scan_swap.tcl $(SETU
 $(BUILD)/floorplan/inputs.sha256: $(BUILD)/scan_swap/mxu.odb flow/floorplan.tcl flow/outline.tcl FORCE ; $(stamp)
 $(BUILD)/pdn/inputs.sha256:       $(BUILD)/floorplan/mxu.odb flow/pdn.tcl FORCE ; $(stamp)
 $(BUILD)/place/inputs.sha256:     $(BUILD)/pdn/mxu.odb flow/place.tcl flow/scan_stitch.tcl flow/clock_gates.tcl flow/spares.tcl flow/scan_enable.tcl flow/backend.tcl $(SETUP) $(SDC) FORCE ; $(stamp)
-$(BUILD)/cts/inputs.sha256:       $(BUILD)/place/mxu.odb flow/cts.tcl flow/backend.tcl $(SETUP) $(SDC) FORCE ; $(stamp)
-$(BUILD)/grt/inputs.sha256:       $(BUILD)/cts/mxu.odb flow/grt.tcl flow/backend.tcl $(SETUP) $(SDC) FORCE ; $(stamp)
+$(BUILD)/cts/inputs.sha256:       $(BUILD)/place/mxu.odb flow/cts.tcl flow/clock_pins.tcl flow/backend.tcl $(SETUP) $(SDC) FORCE ; $(stamp)
+$(BUILD)/grt/inputs.sha256:       $(BUILD)/cts/mxu.odb flow/grt.tcl flow/layers.tcl flow/backend.tcl $(SETUP) $(SDC) FORCE ; $(stamp)
 $(BUILD)/route/inputs.sha256:     $(BUILD)/grt/mxu.odb flow/route.tcl flow/backend.tcl $(SETUP) $(SDC) FORCE ; $(stamp)
 $(BUILD)/eco/inputs.sha256:       $(BUILD)/route/mxu.odb $(BUILD)/route/mxu.spef flow/eco.tcl flow/flavour.tcl $(ECO_ROUTE) flow/backend.tcl $(SETUP) $(SDC) FORCE ; $(stamp)
 $(BUILD)/swap/inputs.sha256:      $(BUILD)/eco/mxu.odb $(BUILD)/eco/mxu.spef flow/swap.tcl flow/flavour.tcl flow/backend.tcl $(SETUP) $(SDC) FORCE ; $(stamp)
-$(BUILD)/final/inputs.sha256:     $(BUILD)/swap/mxu.odb flow/final.tcl $(SETUP) FORCE ; $(stamp)
+$(BUILD)/final/inputs.sha256:     $(BUILD)/swap/mxu.odb flow/final.tcl flow/clock_pins.tcl flow/layers.tcl $(SETUP) FORCE ; $(stamp)
 $(BUILD)/views/inputs.sha256:     $(BUILD)/final/mxu.odb flow/views.tcl flow/mxu_func.sdc flow/mxu_shift.sdc FORCE ; $(stamp)
 
 FORCE:
@@ -91,7 +91,7 @@ $(BUILD)/place/mxu_place.png: $(BUILD)/place/mxu.odb flow/image.tcl
 # The final stage also streams the GDS, and the picture follows it.
 $(BUILD)/final/mxu.gds: $(BUILD)/final/mxu.odb
 
-$(BUILD)/final/mxu_final.png: $(BUILD)/final/mxu.odb flow/final_image.tcl
+$(BUILD)/final/mxu_final.png: $(BUILD)/final/mxu.odb flow/final_image.tcl flow/layers.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -gui -threads $(THREADS) flow/final_image.tcl 2>&1 | tee $(@D)/image.log
 
 # Hand-off views. Each corner and each mode has a session of its own, and

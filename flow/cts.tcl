@@ -78,6 +78,15 @@ puts "cts: [llength $bank_pins] bank clock pins taken off clk"
 # was 49.6 ps at SS. Without them the gated branches lie within 27.3 ps
 # and the ungated registers come about 75 ps early, which the balance
 # below makes up on their own leaf nets (runs/r11_release.rst, section 5).
+# Clock pins and their nets before the tree, for the check below
+source flow/clock_pins.tcl
+set sinks_before {}
+foreach iterm [clock_pins] {
+  if {[$iterm getNet] ne "NULL"} {
+    dict lappend sinks_before [[$iterm getNet] getName] $iterm
+  }
+}
+
 step_time "tree start"
 clock_tree_synthesis \
   -root_buf BUFx16f_ASAP7_75t_L \
@@ -88,6 +97,43 @@ clock_tree_synthesis \
   -dont_use_dummy_load
 step_time "tree built"
 report_cts -out_file $reports/cts.rpt
+
+# The tree builder can leave a sink on no net: on the placement of run r11
+# it took the CLK pin of u_opreg/g_register[7].u_gate/u_icg off clk and put
+# it on none of its leaf nets, so the gate's 32 registers had no clock, and
+# no timing report showed it (runs r12 and r13). Such a pin goes on the
+# leaf net of the nearest pin that shared its net before the tree; the
+# balance below then sets its arrival like any other group's.
+set lost_report [open $reports/tree_sinks.txt w]
+set lost 0
+dict for {net_name iterms} $sinks_before {
+  foreach iterm $iterms {
+    if {[$iterm getNet] ne "NULL"} continue
+    lassign [$iterm getAvgXY] found x y
+    set nearest  "NULL"
+    set distance 1e12
+    foreach other $iterms {
+      if {[$other getNet] eq "NULL"} continue
+      lassign [$other getAvgXY] found other_x other_y
+      set reach [expr {abs($other_x - $x) + abs($other_y - $y)}]
+      if {$reach < $distance} {
+        set distance $reach
+        set nearest  $other
+      }
+    }
+    if {$nearest eq "NULL"} {
+      error "cts: [[$iterm getInst] getName] left on no net, and no pin of $net_name is on the tree"
+    }
+    $iterm connect [$nearest getNet]
+    puts $lost_report [format "%-46s was on %-10s now on %-40s beside %s, %.1f um" \
+      [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $net_name [[$nearest getNet] getName] \
+      [[$nearest getInst] getName] [expr {double($distance) / $dbu}]]
+    incr lost
+  }
+}
+puts $lost_report "$lost clock pins left on no net by the tree builder"
+close $lost_report
+puts "cts: $lost clock pins left on no net by the tree builder, put on the nearest leaf net"
 
 # =============================================================================
 # Root buffer at the west clk pin
@@ -409,6 +455,7 @@ foreach corner {slow fast} {
   puts "cts: after repair [corner_summary $corner]"
 }
 
+check_clock_pins cts
 write_db build/mxu/cts/mxu.odb
 step_time "written"
 

@@ -32,8 +32,8 @@ set_dont_use {SDFH*_ASAP7_75t_R SDFH*_ASAP7_75t_SL}
 source flow/backend.tcl
 source flow/flavour.tcl
 set_backend_rc
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+source flow/layers.tcl
+set_layer_adjustments
 
 set block   [ord::get_db_block]
 set out     build/mxu/eco

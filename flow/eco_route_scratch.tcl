@@ -100,8 +100,8 @@ puts "eco_route_scratch: $obstructions obstructions"
 # The held shapes take most tracks where the block is dense, so the global
 # route of the few changed nets may overflow there. It goes on, since its
 # guides only steer the detailed route, whose markers are checked below.
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+source flow/layers.tcl
+set_layer_adjustments
 global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose
 
 

@@ -14,6 +14,11 @@ source flow/setup.tcl
 set final build/mxu/final
 file mkdir $final
 
+# Every clock pin on a driven net, since no timing report shows a register
+# that lost its clock
+source flow/clock_pins.tcl
+check_clock_pins final
+
 # =============================================================================
 # Database, DEF and netlist
 # =============================================================================
@@ -91,6 +96,6 @@ foreach net [[ord::get_db_block] getNets] {
     odb::dbWire_destroy $wire
   }
 }
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+source flow/layers.tcl
+set_layer_adjustments
 global_route -allow_congestion -verbose -congestion_report_file $final/congestion.rpt

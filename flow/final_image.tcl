@@ -29,7 +29,8 @@ save_image -area $area -width 1200 build/mxu/final/mxu_final.png
 
 # The heat map needs the global router's own grid, which a database does
 # not keep, so the global route is run again here and not written.
-set_global_routing_layer_adjustment M2-M7 0.25
+source flow/layers.tcl
+set_layer_adjustments
 global_route -allow_congestion
 gui::set_heatmap Routing rebuild
 gui::set_display_controls "Nets/*" visible false

@@ -25,10 +25,9 @@ source flow/backend.tcl
 # Signal wires at 1.25 times the platform's capacitance, clock wires as M5
 set_backend_rc
 
-# Signals on M2 to M7 and the tree on M4 to M7, as at placement. M8 and M9
-# belong to the core's grid.
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+# Layers and their capacity for the global route
+source flow/layers.tcl
+set_layer_adjustments
 
 set reports build/mxu/grt/reports
 file mkdir $reports
