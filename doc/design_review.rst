@@ -261,3 +261,36 @@ described in the run records (runs/).
      - low
      - The final database's own global route gives the figure.
      - ``flow/final.tcl``, on the final layout of each run
+
+5 Faults found in the closure runs
+==================================
+
+Faults that the closure runs found in the flow itself, after the review of
+section 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C-1
+     - In runs r12 and r13 the tree builder took the CLK pin of the clock
+       gate ``u_opreg/g_register[7].u_gate/u_icg`` off ``clk`` and put it on
+       none of its leaf nets, so the gate's 32 registers had no clock from
+       the tree stage on. No timing report shows an unclocked register, and
+       the fault came to light only when the views stage of r13 traced the
+       scan chains' clocks and stopped on the open pin. After the tree, the
+       pin lay on the same spot as the CLK pin of the gate of register 5.
+     - high
+     - The tree stage records every clock pin and its net before the tree,
+       and puts a pin the builder left on no net on the leaf net of the
+       nearest pin that shared its net; the gate balance then sets its
+       arrival like any other gate's. ``flow/clock_pins.tcl`` fails the
+       tree and final stages on a clock pin on no net or on an undriven net.
+     - ``check_clock_pins`` in the tree and final stages: fails on r13's
+       tree database (1 of 7,379 pins open) and passes on run r14's
+       (1 pin put on ``clknet_leaf_7_clk``, 7,379 connected)

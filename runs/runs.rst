@@ -53,6 +53,11 @@ ba7be7d  detail route +37.4 ps  0.0 ps    -0.2 ps   n/a       1       56,836    
 83d6e69  global route +1.6 ps   0.0 ps    +0.1 ps   0         n/a                         r13, as r12
 16d4f4f  detail route +35.3 ps  0.0 ps    +0.1 ps   n/a       1       56,836    7,913, r13, 14 threads, 6.1 h, skew 33.0 ps at SS
 6a44e02  ECO          +35.3 ps  0.0 ps    +2.1 ps   n/a       0       56,843    7,914, r13, eco_route, 15 nets, 1,467 s
+344b51d  ECO          +35.3 ps  0.0 ps    +2.1 ps   n/a       0       56,843    7,914, r13p, open clock pin mended by hand
+344b51d  sign-off     +35.3 ps  0.0 ps    +2.1 ps   n/a       0       56,843    7,914, r13p, signoff 1.6d, 27 pass, bookkeeping fails
+344b51d  placement    +9.9 ps   0.0 ps    -8.2 ps   0         n/a     54,202    7,126, r14 from empty, as r11
+344b51d  clock tree   +10.4 ps  0.0 ps    -0.1 ps   n/a       n/a                         r14, 1 open clock pin put on a leaf net
+344b51d  global route +5.3 ps   0.0 ps    +1.0 ps   0         n/a                         r14, layer adjustments, 0 slew misses
 ======== ============ ========= ========= ========= ========= ======= ========= =====================
 
 2 Records
@@ -86,6 +91,10 @@ The runs that decided something have a record of their own.
 * ``r13_eco.rst``: the tree rebuilt with its delay nets named apart, the
   route, the ECO stage with ``eco_route`` and a screen of global route
   layer adjustments.
+* ``r14_release.rst``: the clock gate pin that the tree builder left on
+  no net, the trial sign-off of r13's layout with it mended (r13p), and the
+  run from an empty build folder with the fix and the global route's layer
+  adjustments.
 * ``r05_extracted.rst``: the first extracted timing and layout checks, on
   the placement of 85ec29a, and the wire estimate that followed.
 * ``cells.rst``: cells, flops and area by unit at each synthesis.

@@ -45,10 +45,23 @@ set failures {}
 # =============================================================================
 
 # The database escapes the brackets in instance names, and the timer does not.
+# Spare cells (spare_*) are on no chain: each input of a spare is tied to its
+# group's tie-low cell, which is checked here in place of an arrival.
 set kinds {}
+set spares_tied 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
   set name   [string map {\\ {}} [$inst getName]]/SE
+  if {[string match spare_* [$inst getName]] && ([string match SDFH* $master] || [string match ICG* $master])} {
+    set net    [[$inst findITerm SE] getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+      lappend failures "spare $name is not tied low"
+    } else {
+      incr spares_tied
+    }
+    continue
+  }
   if {[string match SDFH* $master]} {
     dict set kinds $name flop
   } elseif {[string match ICG* $master]} {
@@ -178,6 +191,7 @@ report_line ""
 report_line [format "  %-30s %6d (%d scan flops, %d clock gates)" "SE pins in the netlist" [dict size $kinds] \
   [llength [lsearch -all [dict values $kinds] flop]] [llength [lsearch -all [dict values $kinds] gate]]]
 report_line [format "  %-30s %6d" "endpoints reached by scan_en" [llength $reached]]
+report_line [format "  %-30s %6d" "spare SE pins, tied low" $spares_tied]
 report_line [format "  %-30s %6d" "SE pins with no arrival" [llength $missing]]
 report_line [format "  %-30s %6d" "SE pins over the slew limit" [dict size $over]]
 report_line ""
@@ -222,7 +236,10 @@ foreach {title paths} [list "setup slack" $setup_paths "hold slack" $hold_paths]
   set ranked [lsort -real -index 2 [lmap {pin path} $paths { list $pin {*}[lrange $path 0 2] }]]
   foreach row [lrange $ranked 0 9] {
     lassign $row pin clock slack arrival
-    report_line [format "  %-56s %-8s %8.1f %8.1f %7.1f" $pin $clock $slack $arrival [dict get $slews $pin]]
+    # A pin reached by scan_en that is no SE pin of a scan cell has no slew
+    # here; it is a failure above.
+    set slew [expr {[dict exists $slews $pin] ? [format %.1f [dict get $slews $pin]] : "-"}]
+    report_line [format "  %-56s %-8s %8.1f %8.1f %7s" $pin $clock $slack $arrival $slew]
   }
   report_line ""
 }
