@@ -117,13 +117,15 @@ Power, workload at TT            40.66 mW (macros 24.52 mW)
 IR drop, VDD and VSS             0.72% and 0.74% (5.19 mV)
 Cell area                        7,913.8 um2
 Wire length                      664,699 um
-Clock skew (sign-off's figure)   76.1 ps
-Port skew (sign-off's figure)    68.5 ps
+Port skew at SS, clk             15.9 ps (at most 55.6 ps)
+Port skew at SS, cfg_clk         68.5 ps (at most 250 ps)
+Clock skew, sign-off's figure    76.1 ps
 ================================ ================================
 
-The sign-off skew figures are sign-off's own and span both clocks; the
-specification's budget is over the ``clk`` registers, which ``make
-check-clock`` measures (section 3.1).
+Sign-off's report does not say over which clock pins its clock skew
+figure of 76.1 ps is taken, and sets no limit on it; the specification's
+budget is over the ``clk`` registers, which ``make check-clock`` measures
+(section 3.1).
 
 3.1 Own checks on r13p
 ----------------------
