@@ -211,3 +211,96 @@ on M3, 0.25 on M4, 0.10 on M5 to M7), read:
 
 with 0 overflow and 784,244 um of global-route wire. The detailed route's
 first pass left 27,699 markers in 33:49 (r13: 38,124 in 35:21).
+
+4.1 Detailed route
+------------------
+
+The detailed route ended with 0 markers after pass 12, in 13,839 s (3.8
+hours; r13: 21,879 s and 1 marker after pass 30) and 27.4 GB. The table
+gives the markers after each pass.
+
+====== ========= ========= ==========
+Pass   r13       r14       r14 wall
+====== ========= ========= ==========
+0      38,124    27,699    33:49
+1      11,060    6,757     49:18
+2      9,757     5,724     37:17
+3      2,259     1,250     27:08
+4      1,177     479       10:33
+5      886       244       6:46
+6      730       105       6:01
+7      672       95        7:13
+8      650       87        13:35
+9      571       25        9:55
+10     376       9         3:30
+11     172       9         3:47
+12     134       0         13:08
+====== ========= ========= ==========
+
+The nine markers left at pass 10 lay in the same register file square
+above bank 3 (x 130 to 140 um, y 100 to 110 um) as r13's tail, which the
+layer adjustments shortened but did not remove. On the stage's own
+extraction:
+
+::
+
+  route: detailed route, extracted: slow  setup WNS     33.7 ps TNS        0.0 ps, hold WNS     13.9 ps TNS        0.0 ps
+  route: detailed route, extracted: fast  setup WNS    258.8 ps TNS        0.0 ps, hold WNS     -0.6 ps TNS       -0.6 ps
+  clk     slow  mean arrival  290.3 ps, earliest  268.3 ps, latest  325.0 ps, skew  56.7 ps, 7084 registers
+  clk     fast  mean arrival  183.2 ps, earliest  169.2 ps, latest  204.5 ps, skew  35.3 ps, 7084 registers
+  largest clock slew at a register 80.8 ps (slow corner, spare_opreg_5_flop/CLK)
+  cells 56912 without taps, 7919.7 um2, 1739 on clock nets, 991 hold buffers, SLVT 0.1%
+
+The skew over the ``clk`` registers rose from r13's 33.0 ps to 56.7 ps at
+SS, with the same tree (the tree stage's figures are r13's, 31.7 ps). The
+latest clock pin is a spare flop's, ``spare_opreg_5_flop/CLK``, at
+346.9 ps (rise, max) with 80.8 ps of slew, where r13's largest clock slew
+at a register was 36.7 ps.
+
+4.2 ECO stage: the scratch session ran out of memory
+----------------------------------------------------
+
+On the route stage's SPEF the ECO stage read setup +33.7 ps at SS and
+hold -0.6 ps at FF, one hold path under zero. Its repair added or resized
+18 cells and touched 36 nets (15 named under ``u_opreg``, 10 new nets,
+``net11782`` to ``net11791``, that took no unit's name, and 11 others),
+against 7 cells and 15 nets in r13. ``eco_route``'s scratch
+session, which routes the touched nets with every other wire held as
+fixed special wiring, left 521 markers after its first pass (r13's: 0),
+then 53, 37, 29, 23 and 23, and in its sixth pass, the router's first
+"stubborn tiles" pass, grew from 24 GB to 44.4 GB, when the kernel killed
+it:
+
+::
+
+  Out of memory: Killed process 9596 (openroad.bin) total-vm:45200336kB, anon-rss:44369912kB
+  eco: eco_route stopped: eco_route: the scratch session failed, see build/mxu/eco/reports/route/scratch.log
+  eco: the whole block is routed again
+
+Nothing else of the session's ran beside it. The stage then fell back, as
+written, to destroying every wire and routing the whole block again, which
+at r14's 3.8 hours of route could not end inside the session, so the run
+was stopped there, 5 h 05 min after it started. The swap, final and views
+stages, the register file report and sign-off did not run on r14.
+
+What this shows for the next run:
+
+* The scratch session has no bound on the router's passes or its memory;
+  the first "stubborn tiles" pass of a window full of held special wiring
+  took 20 GB more in under two minutes. A cap on its passes, so that it
+  ends with its markers and ``eco_route`` judges them (releasing held
+  nets that a marker names, ECO runbook section 3), would have stopped at
+  23 markers and about 24 GB.
+* The fallback to a full route doubles the stage's time for any failure of
+  the scratch session, and makes ``make signoff`` from an empty build
+  folder too long for one session whenever it is taken.
+* Where the scratch session's markers and the repaired cells lie was not
+  measured; the detailed route's own tail ran in the register file square
+  above bank 3, and half of the touched nets are the register file's.
+
+5 Not run
+=========
+
+The ECO, flavour swap, final and views stages of r14, its register file
+report, sign-off and the own checks on its final layout. No view is
+committed.

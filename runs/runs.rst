@@ -58,6 +58,8 @@ ba7be7d  detail route +37.4 ps  0.0 ps    -0.2 ps   n/a       1       56,836    
 344b51d  placement    +9.9 ps   0.0 ps    -8.2 ps   0         n/a     54,202    7,126, r14 from empty, as r11
 344b51d  clock tree   +10.4 ps  0.0 ps    -0.1 ps   n/a       n/a                         r14, 1 open clock pin put on a leaf net
 344b51d  global route +5.3 ps   0.0 ps    +1.0 ps   0         n/a                         r14, layer adjustments, 0 slew misses
+344b51d  detail route +33.7 ps  0.0 ps    -0.6 ps   n/a       0       56,912    7,920, r14, 14 threads, 3.8 h, skew 56.7 ps at SS
+344b51d  ECO          n/a                                     n/a                         r14, eco_route scratch killed at 44 GB, stopped
 ======== ============ ========= ========= ========= ========= ======= ========= =====================
 
 2 Records

@@ -44,16 +44,20 @@ not committed), and the own checks passed. A hand-mended layout is not one
 the flow builds, so none of its views is committed and its figures stand
 in the table only as r13p's.
 
-Run r14 (files of 344b51d) rebuilds the block from an empty build folder
+Run r14 (files of 344b51d) rebuilt the block from an empty build folder
 with the tree fix and with global-route capacity taken from the pin
 layers (`flow/layers.tcl`). Its placement repeated r11's exactly; the
 global route closed with 0 overflow, no slew miss, setup +5.3 ps at SS and
-hold +1.0 ps at FF; the detailed route's first two passes left 27,699
-and 6,757 markers, against 38,124 and 11,060 in r13. The detailed route
-alone took 6.1 hours in r13, which keeps a build from an empty folder
-from fitting a working session; r14 is to show how much the new global
-route shortens it. Its final layout, views and sign-off had not been made
-when this was written.
+hold +1.0 ps at FF; the detailed route ended with 0 markers after pass 12
+in 3.8 hours (r13: 6.1 hours, 1 marker after pass 30), setup +33.7 ps at
+SS and hold -0.6 ps at FF on its own extraction, but with 56.7 ps of
+register skew at SS, over the 40 ps budget, against 33.0 ps in r13 on the
+same tree. Its ECO stage did not finish: `eco_route`'s scratch session,
+with 23 markers left on the 36 touched nets, grew to 44 GB in the
+router's first "stubborn tiles" pass and was killed by the kernel, and
+the stage's fallback, a route of the whole block, could not end inside
+the session, so the run was stopped after 5 h 05 min. No final layout of
+r14 exists, and no view is committed (`runs/r14_release.rst`, section 4).
 
 Figures are from run r08 (files of 65d1ea6, RTL of 01d8d9e) unless the
 table names another run. r13p is the hand-mended trial layout.
