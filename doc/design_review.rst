@@ -221,7 +221,7 @@ described in the run records (runs/).
        read the SDC before the SPEF, so its port budgets used the wrong
        reference register.
      - medium
-     - The ECO reads the SPEF before the SDC (on the r08 input: 262 cells changed instead of 1,615). A plain incremental route stops with DRT-1231 at detailed-route window edges. A route of the changed nets with every other wire held as fixed special wiring (``eco_route``) serves the metal-only flow and, from 1b94c55, the ECO stage, which routes the whole block again only if it stops. On run r12's layout one round of 15 nets took 15.3 minutes and held every other wire, but the check of the block left 11 markers on one changed net. Those 11 are ``check_drc``'s own: it finds them on the scratch session's DEF too, where the router had passed the net, and it finds 1,078 markers on the route stage's block, where the router left 1. A bare ``check_drc`` reports false markers at its tiles' edges, which sign-off's routing check leaves out. The check now counts a marker that names changed nets only when a window check finds it on the block's DEF and not on the scratch DEF (runbook, section 3.1). In run r13 the ECO stage added 7 cells and routed 15 nets in one round, 1,467 s for the stage, with every other wire held. Open until sign-off reads that layout.
+     - The ECO reads the SPEF before the SDC (on the r08 input: 262 cells changed instead of 1,615). A plain incremental route stops with DRT-1231 at detailed-route window edges. A route of the changed nets with every other wire held as fixed special wiring (``eco_route``) serves the metal-only flow and, from 1b94c55, the ECO stage, which routes the whole block again only if it stops. On run r12's layout one round of 15 nets took 15.3 minutes and held every other wire, but the check of the block left 11 markers on one changed net. Those 11 are ``check_drc``'s own: it finds them on the scratch session's DEF too, where the router had passed the net, and it finds 1,078 markers on the route stage's block, where the router left 1. A bare ``check_drc`` reports false markers at its tiles' edges, which sign-off's routing check leaves out. The check now counts a marker that names changed nets only when a window check finds it on the block's DEF and not on the scratch DEF (runbook, section 3.1). In run r13 the ECO stage added 7 cells and routed 15 nets in one round, 1,467 s for the stage, with every other wire held, and sign-off passed that layout's routing check (run r13p). In run r14 the scratch session left 23 markers on 36 touched nets and ran out of memory (44 GB) in the router's first stubborn-tiles pass, and the stage fell back to a full route (runs/r14_release.rst, section 4.2). Open: the scratch session needs a bound on its passes and memory.
      - ECO runbook (doc/eco.rst), sections 1.3 and 3
    * - R-6
      - The south end of the channel between the banks stood empty while the

@@ -2,9 +2,9 @@
 .. r14_release.rst  Open clock pin, trial sign-off of r13, rebuild from empty
 .. =============================================================================
 
-====================================================================
+=====================================================================
 Run r14: Open Clock Pin, Trial Sign-off of r13 and Rebuild from Empty
-====================================================================
+=====================================================================
 
 1 Runs
 ======
@@ -140,7 +140,8 @@ Check                      r13p
 ``make check-scan``        PASS: 16 chains, 7,096 flops, 30,360 bits, 0 wrong
 ``make check-vt``          PASS: SLVT 0.08% of 56,843 cells
 ``make hold-buffers``      960 hold buffers, 941 of them on paths from input
-                           ports (831 into the L2 fill unit's gated registers)
+                           ports (831 into registers behind the clock gate
+                           ``u_fill/u_gate_spare`` and its three clones)
 ``make check-scan-enable`` FAIL as first run: 71 SE pins with no arrival from
                            scan_en; PASS after the fix below
 ========================== ======================================================
