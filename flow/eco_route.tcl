@@ -299,6 +299,58 @@ proc eco_route_judge {changed reports round units} {
   return [list $markers $check_only $existing]
 }
 
+# Held nets with a shape within 0.2 um of a marker's box, found through a
+# grid of 10 um squares
+proc eco_route_nets_under {held markers units} {
+  set step   [expr {10 * $units}]
+  set margin [expr {round(0.2 * $units)}]
+  set boxes  {}
+  set grid   {}
+  foreach marker $markers {
+    lassign [lindex $marker 2] x1 y1 x2 y2
+    set box [list [expr {round($x1 * $units) - $margin}] [expr {round($y1 * $units) - $margin}] \
+                  [expr {round($x2 * $units) + $margin}] [expr {round($y2 * $units) + $margin}]]
+    set index [llength $boxes]
+    lappend boxes $box
+    lassign $box u1 v1 u2 v2
+    for {set i [expr {$u1 / $step}]} {$i <= $u2 / $step} {incr i} {
+      for {set j [expr {$v1 / $step}]} {$j <= $v2 / $step} {incr j} {
+        dict lappend grid $i,$j $index
+      }
+    }
+  }
+  set names {}
+  dict for {name shapes} $held {
+    foreach shape $shapes {
+      if {[lindex $shape 0] eq "via"} {
+        lassign $shape - - x1 y1
+        set x2 $x1
+        set y2 $y1
+      } else {
+        lassign $shape - x1 y1 x2 y2
+      }
+      set hit 0
+      for {set i [expr {$x1 / $step}]} {$i <= $x2 / $step && !$hit} {incr i} {
+        for {set j [expr {$y1 / $step}]} {$j <= $y2 / $step && !$hit} {incr j} {
+          if {![dict exists $grid $i,$j]} continue
+          foreach index [dict get $grid $i,$j] {
+            lassign [lindex $boxes $index] u1 v1 u2 v2
+            if {$x1 <= $u2 && $u1 <= $x2 && $y1 <= $v2 && $v1 <= $y2} {
+              set hit 1
+              break
+            }
+          }
+        }
+      }
+      if {$hit} {
+        lappend names $name
+        break
+      }
+    }
+  }
+  return $names
+}
+
 # =============================================================================
 # Route
 # =============================================================================
@@ -355,18 +407,28 @@ proc eco_route {nets reports} {
     }
     puts "eco_route: round $round, scratch session done at [expr {[clock seconds] - $start}] s"
 
-    # A marker left by the router fails the procedure
-    set markers 0
-    set channel [open $reports/drc.rpt]
-    while {[gets $channel line] >= 0} {
-      if {[string match "violation type:*" [string trim $line]]} {
-        incr markers
+    # Markers left by the router release the held nets under them, since a
+    # changed net that cannot reach its pin past held wires keeps its
+    # markers however many passes it gets. The held shapes are obstructions
+    # in the scratch session, so a marker need not name the net.
+    set scratch_markers [eco_route_read_markers $reports/drc.rpt]
+    file copy -force $reports/drc.rpt $reports/drc_$round.rpt
+    puts "eco_route: round $round, detailed route left [llength $scratch_markers] DRC markers"
+    if {[llength $scratch_markers] > 0} {
+      set under [eco_route_nets_under $before $scratch_markers [$block getDbUnitsPerMicron]]
+      foreach name $under {
+        dict set changed $name 1
+        dict unset before $name
+        lappend released $name
       }
-    }
-    close $channel
-    puts "eco_route: detailed route left $markers DRC markers"
-    if {$markers > 0} {
-      error "eco_route: $markers DRC markers, see $reports/drc.rpt"
+      if {[llength $released] == $released_before} {
+        error "eco_route: [llength $scratch_markers] DRC markers in the scratch session and no held net under them, see $reports/drc_$round.rpt"
+      }
+      if {$round == 3} {
+        break
+      }
+      puts "eco_route: released for the next round: [lrange $released $released_before end]"
+      continue
     }
 
     # Held wires as the router saw them
@@ -472,6 +534,9 @@ proc eco_route {nets reports} {
   set channel [open $reports/released_nets.txt w]
   puts $channel [join $released \n]
   close $channel
+  if {[llength $scratch_markers] > 0} {
+    error "eco_route: [llength $scratch_markers] DRC markers in the scratch session after three rounds, see $reports/drc_3.rpt"
+  }
   if {[llength $markers] > 0} {
     error "eco_route: [llength $markers] DRC markers on changed nets after three rounds, see $reports/check_drc_3.rpt"
   }
