@@ -105,14 +105,15 @@ set_layer_adjustments
 global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose
 
 
-# The passes end at 6. On run r14's ECO the markers stood at 23 from pass 4,
-# and the router's seventh pass, its first on stubborn tiles, grew the
-# session from 24 to 44 GB until the kernel ended it. Markers left after
-# the last pass release the held nets under them for the next round.
+# The passes end at 4. On run r14's ECO the markers stood at 23 from pass 4,
+# and the router's pass 6, its first on stubborn tiles, grew the session
+# from 24 to 44 GB until the kernel ended it; an end at 6 still ran that
+# pass. Markers left after the last pass release the held nets under them
+# for the next round.
 detailed_route \
   -output_drc           $reports/drc.rpt \
   -drc_report_iter_step 10 \
-  -droute_end_iter      6 \
+  -droute_end_iter      4 \
   -verbose              1
 
 # =============================================================================
