@@ -299,14 +299,27 @@ proc eco_route_judge {changed reports round units} {
   return [list $markers $check_only $existing]
 }
 
-# Held nets with a shape within 0.2 um of a marker's box, found through a
-# grid of 10 um squares
+# Held nets that a marker of the scratch session names, and for a marker
+# that names only obstructions besides changed nets, the held nets with a
+# shape that touches its box, found through a grid of 10 um squares. On
+# run r14's ECO, held nets within 0.2 um of the 23 markers were 140, whose
+# new route in the next round left 5,357 markers after its first pass and
+# ran out of memory; the markers themselves named 5 held nets.
 proc eco_route_nets_under {held markers units} {
+  set names  {}
   set step   [expr {10 * $units}]
-  set margin [expr {round(0.2 * $units)}]
+  set margin [expr {round(0.01 * $units)}]
   set boxes  {}
   set grid   {}
   foreach marker $markers {
+    set named 0
+    foreach name [eco_route_marker_nets [lindex $marker 1]] {
+      if {[dict exists $held $name]} {
+        dict set names $name 1
+        set named 1
+      }
+    }
+    if {$named || ![string match *obstruction:* [lindex $marker 1]]} continue
     lassign [lindex $marker 2] x1 y1 x2 y2
     set box [list [expr {round($x1 * $units) - $margin}] [expr {round($y1 * $units) - $margin}] \
                   [expr {round($x2 * $units) + $margin}] [expr {round($y2 * $units) + $margin}]]
@@ -319,8 +332,11 @@ proc eco_route_nets_under {held markers units} {
       }
     }
   }
-  set names {}
+  if {[llength $boxes] == 0} {
+    return [dict keys $names]
+  }
   dict for {name shapes} $held {
+    if {[dict exists $names $name]} continue
     foreach shape $shapes {
       if {[lindex $shape 0] eq "via"} {
         lassign $shape - - x1 y1
@@ -343,12 +359,12 @@ proc eco_route_nets_under {held markers units} {
         }
       }
       if {$hit} {
-        lappend names $name
+        dict set names $name 1
         break
       }
     }
   }
-  return $names
+  return [dict keys $names]
 }
 
 # =============================================================================
