@@ -161,15 +161,18 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-# The margins cover the change of wires in the new detailed route below.
-# Only the touched nets get new wires from eco_route, so hold has 2 ps of
-# margin. A margin of 8 ps, which the full route needed (it took 4.7 ps
-# of it at FF in run r08), would buffer every hold path under 8 ps, most
-# of the shift paths; should eco_route stop and the whole block be routed
+# Each repair works to no margin beyond the SDC's uncertainty. Only the
+# touched nets get new wires from eco_route, and every other wire stays as
+# extracted. In run r14 margins of 10% on slew and 2 ps on hold turned one
+# hold miss of 0.6 ps and no slew miss into 18 cells on 36 nets in the
+# register file region, where eco_route could not route them with every
+# other wire held. Should eco_route stop and the whole block be routed
 # again, the hold swaps of the swap stage mend what that route takes.
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -repair_tns 100 -setup_margin 5
-repair_timing -hold -hold_margin 2
+if {$misses > 0} {
+  repair_design
+}
+repair_timing -setup -repair_tns 100
+repair_timing -hold
 step_time "repaired"
 
 # Only new and resized cells move in legalization. They keep a site clear
