@@ -75,6 +75,35 @@ puts $summary "hold swaps: $hold_swaps cells one flavour slower"
 step_time "hold swapped"
 
 # =============================================================================
+# Clock slew by faster flavours
+# =============================================================================
+
+# Sign-off holds the slew at every clock pin to 60 ps at the typical corner,
+# which the flow does not load. At SS the slew of a register clock pin read
+# 1.31 times its typical figure in run r15 (spare_opreg_5_flop/CLK, 80.8 ps
+# against 61.6 ps), so a pin over 70 ps at SS gets its driver one flavour
+# faster. In run r15 that took the pin from 80.8 to 72.8 ps at SS.
+set clock_slew_limit 70.0
+set clock_swaps 0
+foreach pin [sta::all_registers -clock_pins] {
+  if {[get_property $pin slew_max] <= $clock_slew_limit} continue
+  set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst   [$driver getInst]
+  set faster [faster_flavour [$inst getMaster]]
+  if {![string match BUF* [[$inst getMaster] getName]] || $faster eq ""} {
+    puts "swap: clock pin [get_full_name $pin] at [format %.1f [get_property $pin slew_max]] ps has no faster driver flavour"
+    continue
+  }
+  replace_cell [$inst getName] $faster
+  incr clock_swaps
+  puts $summary [format "clock slew: %s %.1f ps at SS, driver %s to %s" [get_full_name $pin] \
+    [get_property $pin slew_max] [$inst getName] $faster]
+}
+puts $summary "clock slew swaps: $clock_swaps drivers one flavour faster"
+step_time "clock slew swapped"
+
+# =============================================================================
 # Checks: only swaps, with the same outline and pins
 # =============================================================================
 
