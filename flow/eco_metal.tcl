@@ -87,13 +87,23 @@ proc take_spare {kind near} {
   }
   puts [format "eco_metal: %s taken, %.1f um from %s" [$best getName] \
           [expr {$distance / double([$::block getDefUnits])}] [$near getName]]
+
+  # Spares are dont_touch so that no repair moves or sizes them, and a
+  # dont_touch cell's pins cannot be moved (ODB-0370)
+  $best setDoNotTouch 0
   return $best
 }
 
 # A pin moves from its net, a spare's tie net included, to another
 proc move_pin {iterm net} {
-  if {[$iterm getNet] ne "NULL"} {
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    # A spare's tie net is dont_touch, which stops the disconnect
+    # (ODB-0372), so it is lifted for that step only
+    set held [$old isDoNotTouch]
+    $old setDoNotTouch 0
     $iterm disconnect
+    $old setDoNotTouch $held
   }
   $iterm connect $net
 }
