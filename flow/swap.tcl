@@ -86,19 +86,20 @@ step_time "hold swapped"
 set clock_slew_limit 70.0
 set clock_swaps 0
 foreach pin [sta::all_registers -clock_pins] {
-  if {[get_property $pin slew_max] <= $clock_slew_limit} continue
+  set slew [get_property $pin slew_max]
+  if {$slew <= $clock_slew_limit} continue
   set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
   if {$driver eq "NULL"} continue
   set inst   [$driver getInst]
   set faster [faster_flavour [$inst getMaster]]
   if {![string match BUF* [[$inst getMaster] getName]] || $faster eq ""} {
-    puts "swap: clock pin [get_full_name $pin] at [format %.1f [get_property $pin slew_max]] ps has no faster driver flavour"
+    puts "swap: clock pin [get_full_name $pin] at [format %.1f $slew] ps has no faster driver flavour"
     continue
   }
   replace_cell [$inst getName] $faster
   incr clock_swaps
-  puts $summary [format "clock slew: %s %.1f ps at SS, driver %s to %s" [get_full_name $pin] \
-    [get_property $pin slew_max] [$inst getName] $faster]
+  puts $summary [format "clock slew: %s %.1f to %.1f ps at SS, driver %s to %s" [get_full_name $pin] \
+    $slew [get_property $pin slew_max] [$inst getName] $faster]
 }
 puts $summary "clock slew swaps: $clock_swaps drivers one flavour faster"
 step_time "clock slew swapped"
