@@ -189,16 +189,69 @@ proc group_of {pin} {
   return "net:[[[sta::sta_to_db_pin $pin] getNet] getName]"
 }
 
+# Ungated registers of one leaf net in clusters, each register within
+# cluster_reach of another in its cluster. A delay chain serves one cluster,
+# so its last buffer stands beside its loads. In run r14 one chain drove
+# two spare flops 32 um apart, and the routed wire up to M7 gave 80.8 ps of
+# slew at SS and put them 20 ps behind every other register.
+set cluster_reach 10.0
+
+proc pin_clusters {pins} {
+  set dbu   [[ord::get_db_block] getDbUnitsPerMicron]
+  set reach [expr {$::cluster_reach * $dbu}]
+  set points {}
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    lappend points [list $x $y]
+  }
+  set cluster [lrepeat [llength $pins] -1]
+  set count 0
+  for {set seed 0} {$seed < [llength $pins]} {incr seed} {
+    if {[lindex $cluster $seed] >= 0} continue
+    lset cluster $seed $count
+    set frontier [list $seed]
+    while {[llength $frontier]} {
+      set next {}
+      foreach i $frontier {
+        lassign [lindex $points $i] x y
+        for {set j 0} {$j < [llength $pins]} {incr j} {
+          if {[lindex $cluster $j] >= 0} continue
+          lassign [lindex $points $j] u v
+          if {abs($x - $u) + abs($y - $v) <= $reach} {
+            lset cluster $j $count
+            lappend next $j
+          }
+        }
+      }
+      set frontier $next
+    }
+    incr count
+  }
+  return $cluster
+}
+
 # Mean slow-corner arrival of the registers of each group, with the
 # groups' clock pins kept in group_pins
 proc gate_arrivals {} {
   lassign [::clock_arrival::measure clk] name pins means
+  set members {}
+  dict for {pin corners} $pins {
+    dict lappend members [group_of $pin] [list $pin [expr {[dict get $corners slow] * 1e12}]]
+  }
   set groups {}
   set ::group_pins {}
-  dict for {pin corners} $pins {
-    set group [group_of $pin]
-    dict lappend groups $group [expr {[dict get $corners slow] * 1e12}]
-    dict lappend ::group_pins $group [get_full_name $pin]
+  dict for {group entries} $members {
+    set keys [lrepeat [llength $entries] $group]
+    if {[string match net:* $group]} {
+      set keys [lmap index [pin_clusters [lmap entry $entries {lindex $entry 0}]] {
+        string cat $group # $index
+      }]
+    }
+    foreach entry $entries key $keys {
+      lassign $entry pin arrival
+      dict lappend groups $key $arrival
+      dict lappend ::group_pins $key [get_full_name $pin]
+    }
   }
   return [dict map {gate values} $groups {
     expr {[tcl::mathop::+ {*}$values] / [llength $values]}

@@ -215,6 +215,11 @@ if {$misses > 0} {
   error "$misses slew and capacitance misses after global route, see $reports/electrical.rpt"
 }
 
+# Clock arrival on global-route wires. Run r14's late spare flops showed
+# here first (371.6 ps against 357.8 ps for the latest other register).
+clock_summary $summary
+cell_summary $summary
+
 close $summary
 write_db build/mxu/grt/mxu.odb
 step_time "written"
