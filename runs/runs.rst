@@ -60,6 +60,14 @@ ba7be7d  detail route +37.4 ps  0.0 ps    -0.2 ps   n/a       1       56,836    
 344b51d  global route +5.3 ps   0.0 ps    +1.0 ps   0         n/a                         r14, layer adjustments, 0 slew misses
 344b51d  detail route +33.7 ps  0.0 ps    -0.6 ps   n/a       0       56,912    7,920, r14, 14 threads, 3.8 h, skew 56.7 ps at SS
 344b51d  ECO          n/a                                     n/a                         r14, eco_route scratch killed at 44 GB, stopped
+de0f603  ECO          n/a                                     n/a                         r15a to r15c, 36 nets, eco_route rounds did not converge
+c8434a5  ECO          +33.7 ps  0.0 ps    0.0 ps    n/a       0       56,913    7,920, r15, 1 hold buffer, 2 nets + 2 released, 1,484 s
+c8434a5  global route                                0                                     r15, final stage's own, 784,742 um
+c8434a5  sign-off     +33.7 ps  0.0 ps    +0.0 ps   n/a       0       56,913    7,920, r15, signoff 1.6d, FAIL clocks (slew at TT 61.6 ps)
+65eb1aa  swaps        +33.7 ps  0.0 ps    0.0 ps    n/a       n/a     56,913    7,920, r15, 1 clock slew swap, skew 51.7 ps at SS
+65eb1aa  sign-off     +33.7 ps  0.0 ps    +0.0 ps   n/a       0       56,913    7,920, r15, signoff 1.6d, SIGNOFF PASS, 29 groups
+58c4ee8  metal ECO    +33.7 ps  0.0 ps    0.0 ps    n/a       n/a     56,913    7,920, r15 copy, cpl_tag[0] inverted, base unchanged
+ad76744  global route +6.4 ps   0.0 ps    +0.4 ps   0         n/a     56,984    7,930, t15, spare chains by cluster, skew 42.5 ps (grt wires)
 ======== ============ ========= ========= ========= ========= ======= ========= =====================
 
 2 Records
@@ -97,6 +105,9 @@ The runs that decided something have a record of their own.
   no net, the trial sign-off of r13's layout with it mended (r13p), and the
   run from an empty build folder with the fix and the global route's layer
   adjustments.
+* ``r15_eco.rst``: the late spare flops behind r14's skew, the ECO
+  stage's rounds on r14's route, and the final layout, views and sign-off
+  of r15.
 * ``r05_extracted.rst``: the first extracted timing and layout checks, on
   the placement of 85ec29a, and the wire estimate that followed.
 * ``cells.rst``: cells, flops and area by unit at each synthesis.
