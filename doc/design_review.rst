@@ -204,7 +204,7 @@ described in the run records (runs/).
        the builder's insertion delay, whose delay buffers above five array
        gates made the late tail, and the ungated registers get delay
        buffers on their leaf nets to meet the gated branches.
-     - ``make check-clock`` (fails above 40 ps); run r09: 49.6 ps at SS on estimated wires at the tree stage; run r12: 31.7 ps at SS and 20.1 ps at FF on estimated wires at the tree stage (runs/r12_tree.rst, section 2). Not yet measured on a final layout.
+     - ``make check-clock`` (fails above 40 ps); run r09: 49.6 ps at SS on estimated wires at the tree stage; run r12: 31.7 ps at SS and 20.1 ps at FF on estimated wires at the tree stage (runs/r12_tree.rst, section 2). On the final layout of run r15 the skew is over the budget because of two spare flops on one delay chain (fault C-2).
    * - R-4
      - 7,805 hold buffers, 12.7% of the cells, 1,407 of them from the last
        ECO. 6,110 sat on shift paths from QN to SI and 1,688 behind input
@@ -221,7 +221,7 @@ described in the run records (runs/).
        read the SDC before the SPEF, so its port budgets used the wrong
        reference register.
      - medium
-     - The ECO reads the SPEF before the SDC (on the r08 input: 262 cells changed instead of 1,615). A plain incremental route stops with DRT-1231 at detailed-route window edges. A route of the changed nets with every other wire held as fixed special wiring (``eco_route``) serves the metal-only flow and, from 1b94c55, the ECO stage, which routes the whole block again only if it stops. On run r12's layout one round of 15 nets took 15.3 minutes and held every other wire, but the check of the block left 11 markers on one changed net. Those 11 are ``check_drc``'s own: it finds them on the scratch session's DEF too, where the router had passed the net, and it finds 1,078 markers on the route stage's block, where the router left 1. A bare ``check_drc`` reports false markers at its tiles' edges, which sign-off's routing check leaves out. The check now counts a marker that names changed nets only when a window check finds it on the block's DEF and not on the scratch DEF (runbook, section 3.1). In run r13 the ECO stage added 7 cells and routed 15 nets in one round, 1,467 s for the stage, with every other wire held, and sign-off passed that layout's routing check (run r13p). In run r14 the scratch session left 23 markers on 36 touched nets and ran out of memory (44 GB) in the router's first stubborn-tiles pass, and the stage fell back to a full route (runs/r14_release.rst, section 4.2). Open: the scratch session needs a bound on its passes and memory.
+     - The ECO reads the SPEF before the SDC (on the r08 input: 262 cells changed instead of 1,615). A plain incremental route stops with DRT-1231 at detailed-route window edges. A route of the changed nets with every other wire held as fixed special wiring (``eco_route``) serves the metal-only flow and, from 1b94c55, the ECO stage, which routes the whole block again only if it stops. On run r12's layout one round of 15 nets took 15.3 minutes and held every other wire, but the check of the block left 11 markers on one changed net. Those 11 are ``check_drc``'s own: it finds them on the scratch session's DEF too, where the router had passed the net, and it finds 1,078 markers on the route stage's block, where the router left 1. A bare ``check_drc`` reports false markers at its tiles' edges, which sign-off's routing check leaves out. The check now counts a marker that names changed nets only when a window check finds it on the block's DEF and not on the scratch DEF (runbook, section 3.1). In run r13 the ECO stage added 7 cells and routed 15 nets in one round, 1,467 s for the stage, with every other wire held, and sign-off passed that layout's routing check (run r13p). In run r14 the scratch session left 23 markers on 36 touched nets and ran out of memory (44 GB) in the router's first stubborn-tiles pass, and the stage fell back to a full route (runs/r14_release.rst, section 4.2). The scratch route now ends at pass 4, and its leftover markers release the held nets they name for the next round. The 36 nets came from repair margins (10% on slew, 2 ps on hold) with no slew miss and one hold miss of 0.6 ps; the repair now works to no margin beyond the SDC's uncertainty. In run r15 the stage added one hold buffer, routed 2 touched and 2 released nets in two rounds with every other wire held, and took 1,484 s; sign-off passed the layout's slack and routing checks (runs/r15_eco.rst).
      - ECO runbook (doc/eco.rst), sections 1.3 and 3
    * - R-6
      - The south end of the channel between the banks stood empty while the
@@ -294,3 +294,20 @@ section 4.
      - ``check_clock_pins`` in the tree and final stages: fails on r13's
        tree database (1 of 7,379 pins open) and passes on run r14's
        (1 pin put on ``clknet_leaf_7_clk``, 7,379 connected)
+   * - C-2
+     - In run r14 the skew over the ``clk`` registers was 56.7 ps at SS
+       after the route, over the 40 ps budget. The gate balance gives the
+       ungated registers of a leaf net one delay chain, and on
+       ``clknet_leaf_98_clk`` these were two spare flops 32 um apart. The
+       chain's last BUFx4 drove both over a wire that the route took up to
+       M7, with 80.8 ps of slew, so they came 11 and 21 ps after every
+       other register. Without them the skew was 36.1 ps.
+     - medium
+     - The balance splits the ungated registers of a leaf net into
+       clusters, each register within 10 um of another in its cluster,
+       and gives each cluster its own chain. The global route stage
+       prints the clock summary, where the late spares already showed.
+     - Run t15 (tree and global route on r14's placement): skew 42.5 ps
+       at SS on global-route wires against r14's 61.4 ps, largest clock
+       slew at a register 30.7 ps at the tree stage. Not yet routed
+       (runs/r15_eco.rst, section 2).

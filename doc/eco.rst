@@ -56,17 +56,19 @@ The stage repairs with the following settings.
 ================================= ============ ===============================================
 Setting                           Value        Reason
 ================================= ============ ===============================================
-Slew and capacitance margin       10%          new nets are timed on estimates, not extraction
-Setup margin                      5 ps         flavour swaps mend what is left
+Slew and capacitance repair       only on a    a repair buffer needs new wires in the densest
+                                  miss         region (run r14: 8 buffers for no miss)
+Setup margin                      none         flavour swaps of the swap stage mend the rest
 Setup TNS repair                  100%         every failing endpoint
-Hold margin                       2 ps         only touched nets get new wires (8 ps up to
-                                                ba7be7d, when every wire changed in the new
-                                                route; a fallback full route relies on the
-                                                swap stage's hold swaps)
+Hold margin                       none         only touched nets get new wires; a 2 ps margin
+                                                turned one miss into 10 hold buffers (r14)
 Padding, new and resized cells    1 site       room for neighbours' pin access
 ================================= ============ ===============================================
 
-In run r08 the new full route took 4.7 ps of the 8 ps margin at FF.
+In run r15 the stage inserted one hold buffer for the one miss (-0.6 ps at
+FF) and touched 2 nets; sign-off read +0.045 ps of hold at FF on that
+layout. A fallback full route relies on the swap stage's hold swaps, since
+it changes every wire.
 
 1.2 Cells that stay, incremental version
 ----------------------------------------
@@ -333,6 +335,13 @@ round whose markers on changed nets release no held net stops the
 procedure at once, since the next round would route the same nets and
 repeat them (run r12).
 
+The scratch session's detailed route ends at pass 4. A marker it leaves
+releases the held nets that the marker names, or, where it names only
+obstructions, the held nets with a shape touching its box, and the next
+round routes them with the changed nets, up to three rounds. Without the
+bound, the router's first pass on stubborn tiles grew the session from 24
+to 44 GB on run r14 (runs/r15_eco.rst, section 3).
+
 3.2 Tool limits
 ---------------
 
@@ -437,20 +446,28 @@ ECO stage, antennas, fill and extraction        not run
 ``flow/eco.tcl`` with ``eco_route``, run r13    7 cells, 15 nets, one round; 0 markers counted,
                                                 11 left to sign-off, no held wire changed;
                                                 stage 1,467 s, ``eco_route`` 1,050 s
-``flow/eco_metal.tcl`` with ``eco_route``       not run
+``flow/eco.tcl`` with ``eco_route``, run r14/15 36 nets from the margins: no round converged
+                                                (23, 32 and 1,934 markers), scratch session
+                                                up to 44 GB (runs/r15_eco.rst, section 3)
+``flow/eco.tcl`` with ``eco_route``, run r15    1 hold buffer, 2 nets and 2 released, two
+                                                rounds; stage 1,484 s; sign-off passed the
+                                                layout's slack, routing and DRC groups
+``flow/eco_metal.tcl`` with ``eco_route``       run r15's final layout, ``cpl_tag_invert.tcl``:
+                                                spare inverter 10.5 um away, 3 nets routed
+                                                in one round, 0 markers counted, no held wire
+                                                changed, base layers unchanged; 767 s, 41 GB
+                                                (runs/r15_eco.rst, section 5); no simulation
+                                                of the changed netlist and no sign-off
 =============================================== ===================================================
 
-In run r13 the stage routed its 15 touched nets in one round of
-``eco_route`` and wrote the block in 1,467 s, with every other wire held.
-Sign-off of that layout has not run yet, so the incremental ECO route is
-not yet proven at sign-off. In run r12 the first round took 15.3 minutes
-and held every other wire, but the check of the block named 11 markers on
-one changed net, which released no held net, so the further rounds routed
-the same nets again. Those markers
-are ``check_drc``'s own: it finds them on the scratch session's DEF too,
-where the router passed the net, and it finds 1,078 of the same kinds on
-the route stage's own block. Whether sign-off's DRC finds any of them in
-a GDS has not been seen on run r12. The committed stage routes the whole block again when ``eco_route`` stops. The metal-only change of ``cpl_tag[0]`` has not been routed, and
-whether the router leaves the wires of every unnamed net in place during a
-metal-only change is not yet known. Sign-off of a metal-only change needs
+In run r15 the stage routed its one hold buffer's 2 nets and 2 released
+nets in two rounds of ``eco_route`` with every other wire held, and
+sign-off passed that layout's routing, DRC and slack groups, so the
+incremental ECO route stands at sign-off (runs/r15_eco.rst). Its rounds
+converge only on a small change: on r14's route, 36 nets in the register
+file region did not converge in three rounds (section 1.1). The check of
+the block in step 6 loads the whole block's DEF in the router and needs
+about 40 GB, so nothing large may run beside it. The committed stage
+still routes the whole block again when ``eco_route`` stops, which costs
+about as long as the route stage. Sign-off of a metal-only change needs
 its own configuration with a ``[frozen]`` table against the final layout.

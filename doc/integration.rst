@@ -26,7 +26,7 @@ signal can cross it below M8.
 The signal pins lie on the west, north and south edges. The east edge has
 none. The table gives each interface with its layers and the span of its pin
 centres along the edge, in the block's frame with the origin at the
-lower-left corner of the outline, from the abstract of run r08.
+lower-left corner of the outline, from the abstract of run r15.
 
 =========== ================== =========================================== ======= ===================
 Edge        Interface          Ports                                       Layers  Span (um)
@@ -44,12 +44,12 @@ South       scan enable        scan_en                                     M7   
 =========== ================== =========================================== ======= ===================
 
 Neighbouring pins on one layer are 0.096 um apart on M4 and M5 and 0.128 um
-apart on M6 and M7, which leaves one free track between two pins (run r08).
+apart on M6 and M7, which leaves one free track between two pins (run r15).
 
 The L2 data pins follow the register file slices (Andesite-MXU
 Specification, section 7.3). Each 32-bit group holds its fill and store bits
 alternately, starting with the fill bit, and the groups run from west to
-east. The table gives the span of each group in run r08.
+east. The table gives the span of each group in run r15.
 
 ======= ========== ====== ===================
 Group   Bits       Layer  Span (um)
@@ -72,7 +72,7 @@ chains 8 to 15 east of it.
 ------------------------
 
 With the block's origin at (0, 0), each of its 683 signal pins lies on a
-track of the kit's routing grid (run r08). The track pitch is 0.048 um on M4
+track of the kit's routing grid (run r15). The track pitch is 0.048 um on M4
 and M5 and 0.064 um on M6 and M7. The core must place the block with its
 origin on a multiple of 0.192 um in x and in y to keep the pins on the
 core's tracks.
@@ -96,7 +96,7 @@ and keeps this placement.
 The block keeps its cells, rails and supply straps inside its core area,
 about 2.16 um within the outline (Andesite-MXU Specification, section 7.1).
 Only pin wires cross that margin. The M7 supply straps, which the abstract
-shows as pins, lie at the distances below from the outline in run r08.
+shows as pins, lie at the distances below from the outline in run r15.
 
 ======= =========================================== ==========
 Edge    Nearest M7 supply strap                     Distance
@@ -131,7 +131,7 @@ and register port requester west of it, so that each bus runs straight out
 on the tracks of its pins. Where a bus has to turn along the edge instead,
 it needs one track per pin on the two layers that cross the pin layers. The
 table gives that width at full use of the tracks, from the pin counts of run
-r08 and the kit's pitches. A router needs more than this lower bound, and no
+r15 and the kit's pitches. A router needs more than this lower bound, and no
 core has yet been routed against the abstract.
 
 ======= ====== ========================== =========================
@@ -150,7 +150,7 @@ South   33     M4 (17) and M6 (16)        1.8 um
 
 The block's supply pins are its VDD and VSS straps on M7. They run north to
 south over the core area, from y 2.151 to 156.609 um, in pairs with each VDD
-strap 0.128 um east of its VSS strap. The table gives the straps of run r08.
+strap 0.128 um east of its VSS strap. The table gives the straps of run r15.
 
 =============================== ============== ==============
 Item                            VSS            VDD
@@ -192,27 +192,29 @@ and the block's analysis repeated.
 
 The limit is 3% of the supply per rail at TT (0.70 V), shared between the
 block and the core because their drops add (Andesite-MXU Specification,
-section 10.3). The table gives the budget and the figures of run r08 for the
-sustained workload. The power and the drop are estimates, because the banks'
-power rests on their typical-only view and an assumed figure.
+section 10.3). The table gives the budget and the figures for the sustained
+workload from the sign-off of run r15. The power and the drop are
+estimates, because the banks' power rests on their typical-only view and
+an assumed figure.
 
 ======================================== ===========================
 Figure                                   Value
 ======================================== ===========================
-Block power at TT, sustained workload    39.4 mW (56 mA per rail)
+Block power at TT, sustained workload    40.6 mW (58 mA per rail)
 Power of the four banks within it        24.5 mW
-Drop on VDD                              0.59% (4.13 mV)
-Drop on VSS                              0.73% (5.14 mV)
+Drop on VDD                              0.72% (5.02 mV)
+Drop on VSS                              0.74% (5.19 mV)
 Block budget per rail                    2% (14 mV)
 Core budget per rail                     1% (7 mV)
 ======================================== ===========================
 
 Each bank carried the power that its Liberty view gives for the workload
 plus 3.5 mW, the figure for a bank at full rate (Andesite-MXU Specification,
-section 8), which comes to about 6.1 mW a bank. The core's grid must keep its
+section 8), which comes to about 6.1 mW a bank (2.60 to 2.65 mW from the
+view in run r15). The core's grid must keep its
 drop from the bumps to the feed points above the block within 1% (7 mV) per
 rail. The block's drop
-in run r08 would leave more room, but the core's budget stays at 1% so that
+in run r15 would leave more room, but the core's budget stays at 1% so that
 a later layout of the block may use its full 2%.
 
 4 Clocks
@@ -223,32 +225,32 @@ a later layout of the block may use its full 2%.
 
 The ``clk`` tree starts at a buffer beside the west clk pin, so its insertion
 delay does not depend on the driver outside (Andesite-MXU Specification,
-section 9). The table gives the clock figures of run r08 at the slow corner
+section 9). The table gives the clock figures of run r15 at the slow corner
 (SS, 0.63 V, 100 C) and the fast corner (FF, 0.77 V, 0 C), for the rising
 edge. The model rows are read from the timing models and include the
-block's 5% OCV. The arrival and spread rows come from the sign-off run, and
-the bank lead from the flow's ECO stage. Like the block's other timing
-figures, they are estimates, since the bank is timed on its typical-only
-view.
+block's 5% OCV. The arrival rows and the bank lead come from the flow's ECO
+stage, and the spread rows from the sign-off of run r15. Like the block's
+other timing figures, they are estimates, since the bank is timed on its
+typical-only view.
 
 ================================================ ================ ================ ==========
 Figure                                           SS               FF               Source
 ================================================ ================ ================ ==========
-clk, earliest clock pin (min_clock_tree_path)    185.9 ps         117.3 ps         models
-clk, latest clock pin (max_clock_tree_path)      349.1 ps         233.2 ps         models
-clk, mean arrival at the registers               296.3 ps         190.1 ps         sign-off
-clk, port registers' spread about the mean       42.5 ps          33.7 ps          sign-off
-Banks ahead of the clk register mean             60.8 to 88.5 ps  47.2 to 60.2 ps  ECO stage
-cfg_clk, earliest and latest clock pin           98.9, 123.6 ps   59.9, 74.1 ps    models
-cfg_clk, mean arrival at the registers           125.3 ps         74.0 ps          sign-off
-cfg_clk, port registers' spread about the mean   2.5 ps           1.8 ps           sign-off
+clk, earliest clock pin (min_clock_tree_path)    196.6 ps         127.2 ps         models
+clk, latest clock pin (max_clock_tree_path)      328.8 ps         210.3 ps         models
+clk, mean arrival at the registers               290.3 ps         183.2 ps         ECO stage
+clk, port registers' spread about the mean       17.6 ps          11.3 ps          sign-off
+Banks ahead of the clk register mean             56.0 to 70.7 ps  34.1 to 42.6 ps  ECO stage
+cfg_clk, earliest and latest clock pin           34.9, 123.7 ps   21.9, 74.6 ps    models
+cfg_clk, mean arrival at the registers           116.1 ps         68.9 ps          ECO stage
+cfg_clk, port registers' spread about the mean   68.6 ps          40.4 ps          sign-off
 ================================================ ================ ================ ==========
 
 Sign-off allows the clk port registers a spread of 55.6 ps. The core must
 balance the clk pin against the core's registers on the mean register
 arrival. The pin must be reached earlier than the core's registers that
-exchange data with the block by that mean (296.3 ps at SS and 190.1 ps at FF
-in run r08), because the port budgets (Andesite-MXU Specification, section
+exchange data with the block by that mean (290.3 ps at SS and 183.2 ps at FF
+in run r15), because the port budgets (Andesite-MXU Specification, section
 10.1) count from it. The earliest pin in the models is a bank clock pin,
 which is tapped ahead of the registers on purpose (Andesite-MXU
 Specification, section 9), and the spread between the two model figures is
@@ -295,7 +297,7 @@ the whole clk period of 1111 ps, of which 555 ps lie outside the block.
 ``cfg_clk`` runs at 200 MHz, asynchronous to clk, and clocks the register
 port and scan chain 15. The core clocks the register port's requester with
 it and balances the cfg_clk pin against that requester on the mean arrival
-of section 4.1 (125.3 ps at SS in run r08). cfg_clk needs no relation to clk
+of section 4.1 (116.1 ps at SS in run r15). cfg_clk needs no relation to clk
 or to the L2 clock.
 
 4.4 Port timing
@@ -303,7 +305,7 @@ or to the L2 clock.
 
 The timing models refer each port figure to the clock edge at the block's
 clock pin. The table gives the worst figure of each interface at 4 fF
-outside, from the port timing comparison of run r08 (estimates). Setup is
+outside, from the port timing comparison of run r15 (estimates). Setup is
 the time before the edge, hold the time after it, and clock to output the
 time after it at which the output is valid. The L2 inputs are
 l2_fill_valid, l2_fill_data and l2_store_ready, and the L2 outputs
@@ -312,15 +314,15 @@ l2_fill_ready, l2_store_valid and l2_store_data.
 ============================================ ======== ========== ==========
 Ports and figure                             Clock    SS (ps)    FF (ps)
 ============================================ ======== ========== ==========
-op_valid, op_data setup                      clk      277.4      158.6
-op_valid, op_data hold                       clk      180.9      125.8
-L2 inputs setup                              clk      189.6      66.1
-L2 inputs hold                               clk      167.4      125.2
-op_ready, cpl_valid, cpl_tag clock to output clk      655.1      376.3
-L2 outputs clock to output                   clk      521.2      311.0
-reg_req, reg_we, reg_addr, reg_wdata setup   cfg_clk  130.7      62.2
-reg_req, reg_we, reg_addr, reg_wdata hold    cfg_clk  67.5       47.4
-reg_ack, reg_rdata clock to output           cfg_clk  322.0      175.6
+op_valid, op_data setup                      clk      259.4      117.2
+op_valid, op_data hold                       clk      222.3      152.3
+L2 inputs setup                              clk      158.8      61.9
+L2 inputs hold                               clk      225.5      153.6
+op_ready, cpl_valid, cpl_tag clock to output clk      653.2      392.3
+L2 outputs clock to output                   clk      491.4      286.8
+reg_req, reg_we, reg_addr, reg_wdata setup   cfg_clk  121.1      57.9
+reg_req, reg_we, reg_addr, reg_wdata hold    cfg_clk  73.5       51.1
+reg_ack, reg_rdata clock to output           cfg_clk  320.7      169.7
 ============================================ ======== ========== ==========
 
 The hold figures are large because the edge at the pin lies the block's
@@ -432,7 +434,7 @@ chain crosses a clock domain, so the two clocks need no phase relation in
 shift.
 
 Chains 0 to 14 hold the 7,013 clk flops, 467 or 468 each, and chain 15 holds
-the 83 cfg_clk flops (run r08). A full load takes 468 shift cycles, or 4.7 us
+the 83 cfg_clk flops (run r15). A full load takes 468 shift cycles, or 4.7 us
 at 100 MHz. Data is inverted at each flop, and the scan chain view states for
 each chain whether scan_out carries its scan_in data inverted or not. In shift
 the scan ports have 4 ns of the 10 ns period outside the block each way
@@ -440,13 +442,16 @@ the scan ports have 4 ns of the 10 ns period outside the block each way
 
 scan_en reaches the SE pins through a tree that is not balanced with the
 clocks, so the tester must hold it steady around each change of mode
-(Andesite-MXU Interface Specification, section 9.1). In run r08 that is 3.5 ns
-before a capture edge and 0.5 ns after a shift edge. The capture edge must
+(Andesite-MXU Interface Specification, section 9.1), 3.5 ns before a
+capture edge and 0.5 ns after a shift edge. The capture edge must
 therefore follow the last shift edge by at least 4.0 ns, which one shift
 period allows, and a capture edge one functional period (1111 ps) after the
 last shift edge is not supported. The same holds for the return to shift.
-The repair of the scan enable tree of run r08, which has 76 SE pins over
-the 320 ps slew limit at SS, will move these times.
+On the final layout of run r15 (``make check-scan-enable``) the block
+itself needs at most 334.8 ps of stability before a capture edge and
+132.9 ps after a launch edge, both at SS, and no SE pin is over the
+320 ps slew limit (worst 149.9 ps at SS), so the stated times hold with
+margin.
 
 8 Hand-off views
 ================
@@ -459,9 +464,9 @@ the 320 ps slew limit at SS, will move these times.
 committed under ``views/`` from the released layout, and sign-off compares
 each committed view with the one rebuilt from the checkout. The first line
 of each text view names the file, the view version and the commit it was
-built from. The figures below come from views built on the layout of run
-r08, which is not signed off, and none is committed yet. The table lists
-the files.
+built from. The committed views and the figures below come from the
+layout of run r15, which is not signed off (the README's status lists
+what is open). The table lists the files.
 
 ==================================== ========= ============================================
 File                                 Committed Contents
@@ -507,16 +512,16 @@ maximum delays. The core must therefore set its derates to 1.0 on each
 
 An output's delay and transition are tables on the total load, which a timer
 reads at the core's load plus the pin's own capacitance. That capacitance
-stands for the block's wire to the pin (at most 2.37 fF, on l2_store_data at
-SS in run r08). The models have no driving cell at the inputs, because the
+stands for the block's wire to the pin (at most 2.70 fF, on l2_store_data at
+SS in run r15). The models have no driving cell at the inputs, because the
 core times its own driver. Setup, hold and insertion delay are single values
-for an ideal edge at the pin. Sign-off closed the block with a
+for an ideal edge at the pin. Sign-off times the block with a
 BUFx4_ASAP7_75t_L driving each input and 4 fF on each output.
 
 The port timing comparison checks each model figure against the flat timing
-of the block at 4 fF outside, and passes within 2 ps or 1%. In run r08 all
+of the block at 4 fF outside, and passes within 2 ps or 1%. In run r15 all
 4,068 figures pass, and the largest difference is 1.4 ps (clock to output of
-l2_store_data[8] at SS).
+l2_store_data[109] at SS).
 
 8.3 What the views leave out
 ----------------------------

@@ -23,8 +23,10 @@ and timing risk.
 =========
 
 The figures below come from ``make regfile`` (``flow/regfile_report.tcl``)
-on the final layout of run r08 (files of commit 65d1ea6), read with the
-wires extracted from that layout by the flow (sign-off extracts its own).
+on the final layout of run r15 (ECO and later stages from the files of
+commit c8434a5, earlier stages those of run r14), read with the wires
+extracted from that layout by the flow (sign-off extracts its own). Every
+slack rests on the bank's typical-only Liberty view, so it is an estimate.
 
 The area is compared with the specification's estimate in the table below.
 The first row counts every cell whose name lies under ``u_opreg``, which
@@ -33,18 +35,19 @@ includes the repair buffers that took a name there.
 ===================================== ========== ============
 Item                                  Cells      Area (um2)
 ===================================== ========== ============
-Cells named under u_opreg             19,846     2,747.4
+Cells named under u_opreg             20,204     2,762.9
 Specification's estimate              17,000
-Region opreg, with tree and repair    23,330     3,065.5
-Region opreg outline                             4,742.6
+Region opreg, with tree and repair    21,061     2,988.4
+Region opreg outline                             5,990.6
 ===================================== ========== ============
 
-The unit holds 17% more cells than estimated, and the region is 64.6%
-filled on the routed layout. The global route (run r06, the last one run)
-left no overflow anywhere in the block, and so none in the region (the
-last pass reads 0 / 0 / 0 on M2 to M7). The congestion map
-(``runs/mxu_congestion.png``) shows the region as the most crowded part of
-the block.
+The unit holds 19% more cells than estimated. The region, enlarged after
+the review of run r08 (design review, finding R-6), is 49.9% filled on the
+routed layout, against r08's 64.6%. The final stage's own global route of
+the routed layout left no overflow in the block (0 on M2 to M7 in its last
+pass, 784,742 um of wire), and so none in the region. The detailed route's
+last markers before it closed lay in the region's square above bank 3
+(run record r14, section 4.1).
 
 The worst slack of each port, in functional mode on extracted wires, is in
 the table below (ps). A read port is every path into its destination
@@ -54,17 +57,21 @@ selects.
 ======================================= ========= ======== ========= ========
 Port                                    Setup SS  Hold SS  Setup FF  Hold FF
 ======================================= ========= ======== ========= ========
-Read A (to the array's A register)      88.4      33.6     495.0     11.4
-Read B (to the array's B registers)     175.2     25.9     505.0     7.5
-Read store (to the store queue)         141.2     31.3     540.5     12.4
-Write fill (from the fill queue)        536.2     36.0     737.1     8.9
-Write move (from the row path)          103.8     70.6     474.4     19.2
-Write enables (to the register gates)   73.3      318.2    477.4     161.2
+Read A (to the array's A register)      138.3     43.7     551.0     16.2
+Read B (to the array's B registers)     294.9     25.7     535.7     10.6
+Read store (to the store queue)         274.6     57.8     617.9     25.3
+Write fill (from the fill queue)        652.2     41.2     849.0     11.8
+Write move (from the row path)          234.6     96.7     571.9     48.0
+Write enables (to the register gates)   336.6     249.4    709.0     125.3
 ======================================= ========= ======== ========= ========
 
-Every port meets setup and hold. The tightest is the write enable into the
-register clock gates (73.3 ps at SS), then read A (88.4 ps). The region's
-open item is slew: the sign-off run of r08 found 178 pins over the 320 ps
-limit at SS, the worst on the register file's SE pins (793 ps), on nets
-that the ECO's repair split with buffers placed below the region (see
-``signoff/pending`` and the record of run r08).
+Every port meets setup and hold. The tightest is read A (138.3 ps at SS),
+which crosses from the register file to the array. Sign-off's electrical
+check of run r15 found no slew miss in the region or elsewhere (run record
+r15, section 4.2), where r08 had 178 pins over the 320 ps limit, the
+worst on the register file's SE pins.
+
+The same sign-off read 40.6 mW for the whole block at TT on the sustained
+workload, and a static drop of 0.72% on VDD and 0.74% on VSS. The region's
+own share of the power was not split out. These figures rest on the
+bank's typical-only view and an assumed bank power, so they are estimates.
