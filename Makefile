@@ -165,6 +165,12 @@ $(BUILD)/eco_metal/check_base.log: $(BUILD)/eco_metal/mxu.odb eco/check_base.tcl
 	  $(OPENROAD) eco/check_base.tcl > $@.new 2>&1 || (cat $@.new; false)
 	mv $@.new $@
 
+# Sign-off of the change: frozen items against the final layout, and the
+# testbench on the changed netlist
+.PHONY: signoff-eco-metal
+signoff-eco-metal: $(BUILD)/eco_metal/check_base.log
+	$(SIGNOFF) -D layout=eco_metal --only frozen,gatesim --out build/signoff/eco_metal
+
 # =============================================================================
 # Models, bench and checks
 # =============================================================================

@@ -253,6 +253,26 @@ database (365,592 instances, 61,456 routed nets, 12 s).
   check_base: changed: output7780 BUFx2_ASAP7_75t_L {2268 135540} R0 PLACED -> BUFx2_ASAP7_75t_L {2322 135540} R0 PLACED
   Error: check_base.tcl, 107 check_base: 1 differences outside the named nets
 
+2.4 Sign-off of a change
+------------------------
+
+The sign-off configuration judges a changed copy when it is run with
+``-D layout=eco_metal``. Its ``[frozen]`` table compares that copy with the
+final layout: ports, pins and their order, the outline, the placement, the
+clock tree and the base layers must be unchanged, and M7 to M9 with their
+vias must carry no change. M7 holds the supply pins under the core's M8
+straps, so a change that needs M7 is not metal-only in this sense and
+needs a new power and IR sign-off. ``make signoff-eco-metal`` runs the
+frozen items and the gate-level simulation of the changed netlist.
+
+A change meant for release carries its RTL change, and any bench change,
+as a patch in ``eco/``. The demonstration change ``cpl_tag_invert.tcl`` has
+neither, so the bench must fail on it, and it does (run r15, section 5 of
+its record): every test on the changed netlist stops at its first
+completion, with the tag's lowest bit inverted, while the frozen items pass.
+The flow writes no GDS of the changed copy yet, so DRC and LVS of a change
+are not run.
+
 3 Route With Held Nets
 ======================
 
@@ -456,8 +476,11 @@ ECO stage, antennas, fill and extraction        not run
                                                 spare inverter 10.5 um away, 3 nets routed
                                                 in one round, 0 markers counted, no held wire
                                                 changed, base layers unchanged; 767 s, 41 GB
-                                                (runs/r15_eco.rst, section 5); no simulation
-                                                of the changed netlist and no sign-off
+                                                (runs/r15_eco.rst, section 5)
+Sign-off of the metal-only change               frozen items pass (13 of 13); gate-level
+                                                simulation fails in every test at the
+                                                inverted tag bit, as it must; no GDS,
+                                                DRC, LVS or timing sign-off of the change
 =============================================== ===================================================
 
 In run r15 the stage routed its one hold buffer's 2 nets and 2 released
@@ -469,5 +492,6 @@ file region did not converge in three rounds (section 1.1). The check of
 the block in step 6 loads the whole block's DEF in the router and needs
 about 40 GB, so nothing large may run beside it. The committed stage
 still routes the whole block again when ``eco_route`` stops, which costs
-about as long as the route stage. Sign-off of a metal-only change needs
-its own configuration with a ``[frozen]`` table against the final layout.
+about as long as the route stage. A metal-only change is signed off on
+its frozen items and its netlist only, because the flow streams no GDS of
+the changed copy.

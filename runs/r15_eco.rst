@@ -256,9 +256,31 @@ peak, in the check of the block):
   check_base: base layers unchanged
 
 The 986 markers on other nets are the check's own on the untouched block
-(ECO runbook, section 3.1). The changed layout was not simulated, so no
-test has yet seen the inverted bit, and it has no sign-off of its own.
-The released layout stays as built.
+(ECO runbook, section 3.1).
+
+The change was then signed off on its frozen items and its netlist
+(``signoff run signoff/mxu.toml -D layout=eco_metal --only frozen,gatesim
+-j 2``, which ``make signoff-eco-metal`` now runs, with the ``[frozen]``
+table of the sign-off configuration against the final layout). The base layers,
+ports, pins, placement and clock tree are unchanged, and M7 and the layers
+above carry no change. The testbench sees the inverted bit in every test:
+
+::
+
+  PASS  frozen       13 of 13 items passed, 236 s
+  FAIL  gatesim      11 of 22 items passed, 537 s
+        fail final/test=workload: fails from seed1, seed2, seed3, ones: BENCH FAIL, after: ERROR at 73.726 ns, cycle 67: completion tag 76, expected 77
+        fail final/test=ops: fails from seed1, seed2, seed3, ones: BENCH FAIL, after: ERROR at 77.059 ns, cycle 70: completion tag 69, expected 68
+  figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=3
+
+The eleven runs on the synthesized netlist pass and the eleven on the
+changed layout fail, each at the first completion, with the tag's lowest
+bit inverted. A change meant for release would carry its RTL and bench
+patch in ``eco/``, against which the netlist then passes. A first try of
+the table froze M1 to M7, which the change must rewire, and failed on
+its new vias on M1 to M6. No GDS was streamed from the changed layout, so
+DRC and LVS of the change did not run. The released layout stays as
+built.
 
 4.2 Sign-off
 ------------
@@ -293,6 +315,7 @@ their scripts were mended.
 
 * The route of the tree of ad76744 (section 2), and with it any
   ``make signoff`` from an empty build folder with the current files.
-* A simulation of the metal-only change, and its own sign-off.
+* DRC, LVS, timing and IR sign-off of the metal-only change, which has
+  no GDS of its own.
 * ``make hold-buffers`` on r15's final layout; the hold-buffer count
   (992) is the stage summary's count of cells named as hold buffers.
