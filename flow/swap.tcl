@@ -1,11 +1,11 @@
 # =============================================================================
-# swap.tcl  Setup repair on the routed layout by threshold-voltage swaps only
+# swap.tcl  Timing and skew repair by threshold-voltage swaps only
 # =============================================================================
 
 # A swap between the L, R and SL flavours of a cell keeps its outline and its
 # pins, so the routed wires and their extraction stay valid, and no routing
 # is redone. The stage mends the last few picoseconds of setup and hold that
-# the ECO stage leaves.
+# the ECO stage leaves, and the register skew over the budget.
 
 # INPUT_ODB and INPUT_SPEF read copies while the ECO stage is being redone
 set input_odb  build/mxu/eco/mxu.odb
@@ -59,6 +59,125 @@ set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [$inst getMaster]
 }
+
+# =============================================================================
+# Register skew by clock buffer flavours
+# =============================================================================
+
+# Late arrival of the rising edge at each clk register's clock pin at SS, in
+# ps, as make check-clock measures it, with the banks left out
+proc register_arrivals {} {
+  sta::worst_slack_cmd max
+  set found {}
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[[[$pin instance] cell] name] in [::clock_arrival::macros]} continue
+    set vertex [lindex [$pin vertices] 0]
+    set edges [::clock_arrival::edges $vertex rise max]
+    if {[dict exists $edges {clk slow rise}]} {
+      dict set found $pin [expr {[dict get $edges {clk slow rise}] * 1e12}]
+    }
+  }
+  return $found
+}
+
+proc arrival_spread {arrivals} {
+  set values [dict values $arrivals]
+  return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+
+# Cells on the clock path of a pin, from the driver of its net upwards,
+# as far as the first cell that is no buffer
+proc clock_path_cells {pin levels} {
+  set cells {}
+  set iterm [sta::sta_to_db_pin $pin]
+  for {set level 0} {$level < $levels} {incr level} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} break
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    lappend cells $inst
+    set iterm [$inst findITerm A]
+    if {![string match BUF* [[$inst getMaster] getName]] || $iterm eq "NULL"} break
+  }
+  return $cells
+}
+
+proc swap_all {moves side} {
+  dict for {name flavours} $moves {
+    replace_cell $name [dict get $flavours $side]
+  }
+}
+
+# The specification budgets 40 ps of skew over the clk registers at SS. Past
+# it, each round takes the pins that lie within the excess of the earliest
+# or the latest arrival, and moves the nearest cell on each pin's clock path
+# that still has a flavour left: slower for an early pin, faster for a late
+# one. A round that does not lower the skew is taken back, and its cells are
+# not tried again. On run r15's ECO layout two rounds took the skew from
+# 60.2 to 35.6 ps with 289 swaps, 257 of them to R, for 0.8 ps of setup.
+set skew_budget 40.0
+set skew_swaps  0
+set tried       {}
+set arrivals    [register_arrivals]
+set skew        [arrival_spread $arrivals]
+puts $summary [format "register skew before swaps: %.1f ps at SS" $skew]
+for {set round 1} {$round <= 30 && $skew > $skew_budget} {incr round} {
+  set values [dict values $arrivals]
+  set mean   [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set late   [tcl::mathfunc::max {*}$values]
+  set early  [tcl::mathfunc::min {*}$values]
+  set excess [expr {$skew - $skew_budget}]
+  set moves  {}
+  set directions {}
+  dict for {pin arrival} $arrivals {
+    if {$arrival > $early + $excess && $arrival < $late - $excess} continue
+    set direction [expr {$arrival < $mean ? "slower" : "faster"}]
+    foreach inst [clock_path_cells $pin 3] {
+      set name [$inst getName]
+      if {[dict exists $tried $name]} continue
+      if {[dict exists $directions $name]} {
+        # A cell above early and late pins alike is left alone
+        if {[dict get $directions $name] ne $direction} {
+          dict set tried $name 1
+          dict unset moves $name
+        }
+        break
+      }
+      set target [${direction}_flavour [$inst getMaster]]
+      if {$target eq ""} continue
+      dict set directions $name $direction
+      dict set moves $name [dict create before [[$inst getMaster] getName] after $target]
+      break
+    }
+  }
+  if {[dict size $moves] == 0} {
+    puts $summary "register skew: no cell on the clock paths of the earliest or latest pins has a flavour left"
+    break
+  }
+  swap_all $moves after
+  set new_arrivals [register_arrivals]
+  set new_skew     [arrival_spread $new_arrivals]
+  foreach name [dict keys $moves] {
+    dict set tried $name 1
+  }
+  if {$new_skew >= $skew} {
+    swap_all $moves before
+    puts $summary [format "register skew: round %d, %d cells kept %.1f ps, taken back" $round [dict size $moves] $new_skew]
+    set arrivals [register_arrivals]
+    continue
+  }
+  dict for {name flavours} $moves {
+    puts $summary "register skew: round $round, $name [dict get $flavours before] to [dict get $flavours after]"
+  }
+  puts $summary [format "register skew: round %d, %d cells, %.1f to %.1f ps" $round [dict size $moves] $skew $new_skew]
+  set arrivals $new_arrivals
+  set skew     $new_skew
+  incr skew_swaps [dict size $moves]
+}
+puts $summary [format "register skew swaps: %d cells, skew %.1f ps at SS" $skew_swaps $skew]
+puts [format "swap: register skew %.1f ps at SS after %d swaps" $skew $skew_swaps]
+step_time "skew swapped"
 
 set setup_swaps [swap_for_setup swap $margin]
 puts $summary "setup swaps: $setup_swaps cells one flavour faster"
