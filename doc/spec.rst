@@ -389,11 +389,17 @@ twice the spacing on M4 to M7, at the layers' own width. Every routing
 layer is rectangle-only, and a trunk at twice the width as well slowed
 detailed routing to half its speed (run r09). Gate groups whose
 registers are clocked more than 15 ps ahead of the median get delay buffers
-on their clock input.
+on their clock input. The ungated registers of a leaf net are split into
+clusters, each register within 10 um of another in its cluster, and each
+cluster gets a delay chain of its own.
 
 The skew budget over the ``clk`` registers is 40 ps at the slow corner, and
 the insertion delay budget is 400 ps. Both are measured on the final layout
-by ``make check-clock``.
+by ``make check-clock``. Where the routed tree is over the skew budget, the
+swap stage moves clock buffers to another flavour, which changes no wire: a
+buffer above the earliest registers gets a slower flavour and one above the
+latest a faster one, and a round that does not lower the skew is taken
+back.
 
 The bank clock pins are tapped from a higher level of the tree, so the banks
 are clocked slightly ahead of the flops that drive their inputs. That covers
