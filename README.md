@@ -111,17 +111,19 @@ The test command is `make ci`. It runs the bench with its mutants under
 `signoff`, the flow through placement, the early sign-off on the placed
 database, the floorplan, latency, four-state reset, scan flush and
 threshold-voltage checks, and the fault cases of those checks, and ends with
-a line of passed and failed steps. It takes about 25 minutes on 8 threads.
+a line of passed and failed steps. It took 41 minutes on 8 threads in the
+last landing check.
 
 | Target | Does |
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `place` | flow stages, each redone when the content of its inputs changes |
 | `make bench`, `mutants`, `coverage` | `signoff` on the testbench |
 | `make early` | `signoff --early` on the placed database |
-| `make cts`, `grt`, `route`, `eco`, `swap`, `final` | clock tree, global route with repair, detailed route with fill (ending at pass 30), ECO on extracted wires that routes the touched nets with every other wire held (`eco_route`) and the whole block again only if that stops, flavour swaps for setup, hold and clock slew with no wire change, final database with GDS |
+| `make cts`, `grt`, `route`, `eco`, `swap`, `final` | clock tree, global route with repair, detailed route with fill (ending at pass 30), ECO on extracted wires that routes the touched nets with every other wire held (`eco_route`) and the whole block again only if that stops, flavour swaps for setup, hold, register skew and clock slew with no wire change, final database with GDS |
 | `make views` | hand-off views under `build/mxu/views/`: GDS, LEF abstract, SS and FF Liberty (one corner a session, no driving cell), netlists with and without physical cells, SPEF per corner, SDC per mode, scan chain description, and the table comparing each model's port timing with the flat timing; the text views are committed under `views/` and compared by sign-off |
 | `make regfile` | register file report on the final layout |
 | `make eco-metal` | metal-only change (`ECO_PATCH`, by default `eco/cpl_tag_invert.tcl`) on a copy of the final layout, then the check that the base layers are unchanged (`doc/eco.rst`); its router check needs about 40 GB |
+| `make signoff-eco-metal` | `signoff` on the changed copy: frozen items against the final layout, and the testbench on its netlist |
 | `make check-latency`, `check-reset-x`, `check-floorplan`, `check-scan`, `check-vt`, `check-clock`, `check-scan-enable`, `check-faults` | own checks |
 | `make hold-buffers` | hold buffers by path class, clock gate and skew |
 | `make prove-row-zero` | k-induction proof that mutant survivor 111 is equivalent at the ports (about 6 minutes, outside CI) |
