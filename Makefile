@@ -165,11 +165,15 @@ $(BUILD)/eco_metal/check_base.log: $(BUILD)/eco_metal/mxu.odb eco/check_base.tcl
 	  $(OPENROAD) eco/check_base.tcl > $@.new 2>&1 || (cat $@.new; false)
 	mv $@.new $@
 
-# Sign-off of the change: frozen items against the final layout, and the
-# testbench on the changed netlist
+$(BUILD)/eco_metal/mxu.gds: $(BUILD)/eco_metal/check_base.log eco/stream_gds.tcl
+	ECO_DIR=$(@D) $(OPENROAD) eco/stream_gds.tcl 2>&1 | tee $(@D)/stream_gds.log
+
+# Sign-off of the change: frozen items against the final layout, the
+# testbench on the changed netlist, and the layout, timing and rule checks
+# of the changed copy
 .PHONY: signoff-eco-metal
-signoff-eco-metal: $(BUILD)/eco_metal/check_base.log
-	$(SIGNOFF) -D layout=eco_metal --only frozen,gatesim --out build/signoff/eco_metal
+signoff-eco-metal: $(BUILD)/eco_metal/mxu.gds
+	$(SIGNOFF) -D layout=eco_metal --only frozen,gatesim,drc,lvs,routing,antenna,slack,electrical --out build/signoff/eco_metal
 
 # =============================================================================
 # Models, bench and checks

@@ -278,9 +278,27 @@ changed layout fail, each at the first completion, with the tag's lowest
 bit inverted. A change meant for release would carry its RTL and bench
 patch in ``eco/``, against which the netlist then passes. A first try of
 the table froze M1 to M7, which the change must rewire, and failed on
-its new vias on M1 to M6. No GDS was streamed from the changed layout, so
-DRC and LVS of the change did not run. The released layout stays as
-built.
+its new vias on M1 to M6.
+
+A GDS of the changed copy was then streamed (``eco/stream_gds.tcl``, 1
+minute), and the layout, rule and timing checks ran on it (``signoff run
+signoff/mxu.toml -D layout=eco_metal --only
+drc,lvs,routing,antenna,slack,electrical -j 4``, 33 minutes, beside the
+detailed route of run r16):
+
+::
+
+  PASS  lvs          7 of 7 items passed, 281 s
+  PASS  electrical   13 of 13 items passed, 1132 s
+  PASS  slack        36 of 36 items passed, 1133 s
+  PASS  routing      6 of 6 items passed, 1134 s
+  PASS  drc          3 of 3 items passed, 1963 s
+        note: the deck ran on 52 of the die's 256 windows; --seed draws others
+  figures: wire_length_um=6.6976e+05 period_ns=1.111 setup_slack_ns=0.033722 hold_slack_ns=4.5e-05
+
+The DRC deck's windows are a sample that the change does not choose, so
+the change's own area may lie outside them. Power and IR drop of the
+change were not judged. The released layout stays as built.
 
 4.2 Sign-off
 ------------
@@ -315,7 +333,7 @@ their scripts were mended.
 
 * The route of the tree of ad76744 (section 2), and with it any
   ``make signoff`` from an empty build folder with the current files.
-* DRC, LVS, timing and IR sign-off of the metal-only change, which has
-  no GDS of its own.
+* Power and IR sign-off of the metal-only change, and a DRC window
+  chosen at the change.
 * ``make hold-buffers`` on r15's final layout; the hold-buffer count
   (992) is the stage summary's count of cells named as hold buffers.
