@@ -68,6 +68,11 @@ c8434a5  sign-off     +33.7 ps  0.0 ps    +0.0 ps   n/a       0       56,913    
 65eb1aa  sign-off     +33.7 ps  0.0 ps    +0.0 ps   n/a       0       56,913    7,920, r15, signoff 1.6d, SIGNOFF PASS, 29 groups
 58c4ee8  metal ECO    +33.7 ps  0.0 ps    0.0 ps    n/a       n/a     56,913    7,920, r15 copy, cpl_tag[0] inverted, base unchanged
 ad76744  global route +6.4 ps   0.0 ps    +0.4 ps   0         n/a     56,984    7,930, t15, spare chains by cluster, skew 42.5 ps (grt wires)
+6b116f1  sign-off     +33.7 ps  0.0 ps    +0.0 ps   n/a       0       56,913    7,920, r15 metal ECO copy, frozen, DRC, LVS, slack pass; bench fails at the tag
+0f70a59  swaps        +32.9 ps  0.0 ps    +1.0 ps   n/a       n/a     56,913    7,920, t16, skew trim on r15's ECO copy, 289 swaps, skew 35.6 ps
+0f70a59  placement    +9.9 ps   0.0 ps    -8.2 ps   0         n/a     54,202    7,126, r16 from empty, as r14
+0f70a59  clock tree   +10.4 ps  0.0 ps    -0.1 ps   n/a       n/a     56,623    7,887 with tree, r16, as t15
+0f70a59  global route +6.4 ps   0.0 ps    +0.4 ps   0         n/a     56,984    7,930, r16, as t15, skew 42.5 ps (grt wires)
 ======== ============ ========= ========= ========= ========= ======= ========= =====================
 
 2 Records
@@ -108,6 +113,8 @@ The runs that decided something have a record of their own.
 * ``r15_eco.rst``: the late spare flops behind r14's skew, the ECO
   stage's rounds on r14's route, and the final layout, views and sign-off
   of r15.
+* ``r16_release.rst``: the build from an empty folder with the tree of
+  ad76744, and the swap stage's skew trim on a copy of r15 (t16).
 * ``r05_extracted.rst``: the first extracted timing and layout checks, on
   the placement of 85ec29a, and the wire estimate that followed.
 * ``cells.rst``: cells, flops and area by unit at each synthesis.

@@ -1,0 +1,109 @@
+.. =============================================================================
+.. r16_release.rst  Build from an empty folder with the clock fixes
+.. =============================================================================
+
+==========================================================
+Run r16: Build from an Empty Folder with the Clock Fixes
+==========================================================
+
+1 Run
+=====
+
+Run r16 is ``make signoff`` from an empty build folder, started at 04:27 on
+a clean checkout of 5bbf0e1, on 8 threads with the detailed route on 14.
+During the detailed route the checkout was brought forward to 0f70a59,
+whose only change to a stage's input is the swap stage's skew trim of
+section 3. The stages up to the route have the same inputs in both
+commits, so every stage runs with the files of 0f70a59. Every timing figure
+rests on the bank's typical-only Liberty view, so each slack is an
+estimate.
+
+The wall time and the largest process of each stage that has ended are
+given in the table below (``runtime.txt`` of each stage).
+
+================ ============ ============ ==========
+Stage            r14          r16          Largest
+================ ============ ============ ==========
+Synthesis        142 s        260 s        0.4 GB
+Scan swap        21 s         38 s         0.8 GB
+Floorplan, grid  4 s          6 s          0.2 GB
+Placement        1,070 s      1,420 s      2.5 GB
+Tree             458 s        589 s        1.6 GB
+Global route     1,319 s      1,732 s      2.9 GB
+================ ============ ============ ==========
+
+The stages up to the global route took 24 to 83% longer than in r14,
+because a sign-off run of the metal-only change and two trials of the swap
+stage (section 3) ran beside them on about 4 threads.
+
+2 Placement, tree and global route
+==================================
+
+The placement summary equals r14's line for line (setup +9.9 ps at SS,
+hold -8.2 ps at FF before the tree, 54,202 cells), and the tree and global
+route summaries equal those of run t15, which built the tree of ad76744 on
+r14's placement (runs/r15_eco.rst, section 2). The global route read:
+
+::
+
+  global route, after repair:  slow  setup WNS      6.4 ps TNS        0.0 ps, hold WNS     18.7 ps TNS        0.0 ps
+  global route, after repair:  fast  setup WNS    249.0 ps TNS        0.0 ps, hold WNS      0.4 ps TNS        0.0 ps
+  global route, after repair:  0 slew and capacitance misses
+  clk     slow  mean arrival  336.8 ps, earliest  312.4 ps, latest  354.9 ps, skew  42.5 ps, 7084 registers
+  clk     fast  mean arrival  212.6 ps, earliest  197.1 ps, latest  224.8 ps, skew  27.7 ps, 7084 registers
+  largest clock slew at a register 32.6 ps (slow corner, u_bank3/u_ram/clk)
+  cells 56984 without taps, 7930.4 um2, 1781 on clock nets, 972 hold buffers, SLVT 0.1%
+
+with 0 overflow and 784,728 um of wire. The skew of 42.5 ps on
+global-route wires is over the 40 ps budget. In r14 the route took the
+skew from 61.4 ps on global-route wires to 56.7 ps extracted, so r16 was
+expected near the budget after the route, and the swap stage got a trim
+for it (section 3).
+
+3 Skew trim of the swap stage, trial t16
+========================================
+
+The swap stage of 0f70a59 trims a register skew over the 40 ps budget by
+clock buffer flavour swaps, which change no wire. Each round takes the
+registers within the excess of the earliest or the latest clock arrival
+(late rising edge at SS, as ``make check-clock`` measures it), moves the
+nearest buffer on each one's clock path that has a flavour left (slower
+above early registers, faster above late ones), and takes the round back
+if the skew does not fall.
+
+Trial t16 ran the stage on r15's ECO database in a scratch checkout. Its
+first version moved one driver a round and stopped at 44.9 ps after 19
+swaps, because the early side held many array registers within a
+picosecond of each other. The version of 0f70a59 reads:
+
+::
+
+  register skew before swaps: 60.2 ps at SS
+  register skew: round 1, 281 cells, 60.2 to 44.9 ps
+  register skew: round 2, 8 cells, 44.9 to 35.6 ps
+  register skew swaps: 289 cells, skew 35.6 ps at SS
+  after swaps: slow  setup WNS     32.9 ps TNS        0.0 ps, hold WNS      6.0 ps TNS        0.0 ps
+  after swaps: fast  setup WNS    265.0 ps TNS        0.0 ps, hold WNS      1.0 ps TNS        0.0 ps
+
+257 of the 289 swaps went to the R flavour. The stage took 273 s and
+2.6 GB. ``make check-clock`` on the result read the same skew:
+
+::
+
+  clk      registers slow     7084   298.8   334.4   315.6    35.6
+  clk      registers fast     7084   184.8   214.2   197.7    29.4
+  PASS clock-tree: clk insertion 334.4 ps slow (limit 400), 214.2 fast, register skew 35.6/29.4 ps; ...
+
+The largest clock slew stayed at 72.8 ps at SS (``spare_opreg_5_flop/CLK``,
+whose driver the first round moved to SL, as the clock slew rule had in
+r15). The trial's layout was not signed off, and r15 stays as it was built.
+
+4 Detailed route
+================
+
+The table gives the markers after each pass of the detailed route against
+r14's, and the wall time of each pass of r16.
+
+The detailed route was in its eleventh pass when this record was last
+written.
+

@@ -43,15 +43,21 @@ Still open:
   check-clock`), over the 40 ps budget of the specification. Two spare
   flops behind one delay chain make it (design review, fault C-2); without
   them it is 36.1 ps. The tree stage of ad76744 gives each cluster of
-  ungated registers its own chain, which read 42.5 ps on global-route wires
-  against 61.4 ps for r14's tree (run t15). It has not been routed.
+  ungated registers its own chain (42.5 ps on global-route wires in runs
+  t15 and r16), and the swap stage of 0f70a59 trims a skew over the budget
+  by clock buffer flavour swaps, which took a copy of r15's ECO layout to
+  35.6 ps (trial t16, `runs/r16_release.rst`).
 - No `make signoff` from an empty build folder has run to the end with
-  the current files. The detailed route alone takes 3.8 hours (r14), and
-  the whole run about 6.5 hours on 8 and 14 threads.
+  the current files. Run r16 started one with both clock fixes, and
+  `runs/r16_release.rst` records how far it ran. The whole run takes about
+  7.5 hours, longer than a working session.
 - The hold slack at FF is +0.045 ps at sign-off on r15, with no margin.
 - The metal-only ECO ran once on a copy of r15 (`cpl_tag[0]` inverted
-  through a spare inverter, base layers unchanged, 767 s, 41 GB), but the
-  changed netlist was not simulated and has no sign-off of its own.
+  through a spare inverter, base layers unchanged, 767 s, 41 GB). Its
+  sign-off (`make signoff-eco-metal`) passes the frozen items, DRC, LVS,
+  routing, slack and electrical checks, and the testbench fails on the
+  changed netlist at the inverted tag bit, as it must for a change with
+  no RTL patch.
 - Every timing figure rests on the bank's typical-only Liberty view.
 
 Figures are from run r15 unless the table names another run.
