@@ -50,7 +50,7 @@ Still open:
 - No `make signoff` from an empty build folder has run to the end with
   the current files. Run r16 started one with both clock fixes, and
   `runs/r16_release.rst` records how far it ran. The whole run takes about
-  7.5 hours, longer than a working session.
+  7.5 hours.
 - The hold slack at FF is +0.045 ps at sign-off on r15, with no margin.
 - The metal-only ECO ran once on a copy of r15 (`cpl_tag[0]` inverted
   through a spare inverter, base layers unchanged, 767 s, 41 GB). Its
