@@ -104,6 +104,44 @@ r15). The trial's layout was not signed off, and r15 stays as it was built.
 The table gives the markers after each pass of the detailed route against
 r14's, and the wall time of each pass of r16.
 
-The detailed route was in its eleventh pass when this record was last
-written.
+====== ========= ========= ==========
+Pass   r14       r16       r16 wall
+====== ========= ========= ==========
+0      27,699    28,057    41:43
+1      6,757     6,863     56:15
+2      5,724     5,932     49:13
+3      1,250     1,318     31:27
+4      479       620       18:43
+5      244       300       12:36
+6      105       209       12:42
+7      95        108       12:04
+8      87        87        10:36
+9      25        56        14:47
+10     9         14        9:53
+11     9         14        6:14
+12     0         0         23:17
+====== ========= ========= ==========
+
+The route ended with 0 markers after pass 12, as r14's did, in 4 h 59 min
+of routing (the stage 18,600 s, 27.0 GB). Every pass took longer than in
+r14, the first three while the landing checks ran beside them at the
+lowest priority. From pass 6 on the router kept under two of its 14
+threads busy (pass 8: 17:45 of CPU time in 10:36), because the few windows
+left hold most of the work. On the stage's own extraction:
+
+::
+
+  route: detailed route, extracted: slow  setup WNS     19.3 ps TNS        0.0 ps, hold WNS     16.0 ps TNS        0.0 ps
+  route: detailed route, extracted: fast  setup WNS    260.6 ps TNS        0.0 ps, hold WNS     -0.8 ps TNS       -0.8 ps
+  clk     slow  mean arrival  291.2 ps, earliest  267.1 ps, latest  306.7 ps, skew  39.7 ps, 7084 registers
+  clk     fast  mean arrival  184.5 ps, earliest  168.6 ps, latest  196.6 ps, skew  28.0 ps, 7084 registers
+  largest clock slew at a register 29.8 ps (slow corner, u_bank3/u_ram/clk)
+  cells 56984 without taps, 7930.4 um2, 1781 on clock nets, 972 hold buffers, SLVT 0.1%
+
+The skew of the summary, 39.7 ps at SS, takes the mean of each register's
+early and late arrival; r14's was 56.7 ps at the same point, and the
+largest clock slew at a register fell from 80.8 to 29.8 ps, so the two
+late spare flops are gone. Setup at SS is 14.4 ps lower than r14's
+(+33.7 ps), and hold at FF misses by 0.8 ps on one path, which the ECO
+stage repairs.
 

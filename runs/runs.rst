@@ -73,6 +73,7 @@ ad76744  global route +6.4 ps   0.0 ps    +0.4 ps   0         n/a     56,984    
 0f70a59  placement    +9.9 ps   0.0 ps    -8.2 ps   0         n/a     54,202    7,126, r16 from empty, as r14
 0f70a59  clock tree   +10.4 ps  0.0 ps    -0.1 ps   n/a       n/a     56,623    7,887 with tree, r16, as t15
 0f70a59  global route +6.4 ps   0.0 ps    +0.4 ps   0         n/a     56,984    7,930, r16, as t15, skew 42.5 ps (grt wires)
+0f70a59  detail route +19.3 ps  0.0 ps    -0.8 ps   n/a       0       56,984    7,930, r16, 14 threads, 5.2 h, skew 39.7 ps at SS (midway)
 ======== ============ ========= ========= ========= ========= ======= ========= =====================
 
 2 Records
