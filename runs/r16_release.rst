@@ -145,3 +145,40 @@ late spare flops are gone. Setup at SS is 14.4 ps lower than r14's
 (+33.7 ps), and hold at FF misses by 0.8 ps on one path, which the ECO
 stage repairs.
 
+
+5 ECO and swap stages
+=====================
+
+On the route stage's SPEF the ECO stage swapped one cell and inserted one
+hold buffer, and routed its 2 nets in one round of ``eco_route`` with every
+other wire held:
+
+::
+
+  eco: repair added or resized 1 cells
+  eco: repair touched 2 nets
+  eco_route: round 1, check of the block: 0 markers on changed nets, 1005 on others
+  eco_route: held wires in the block: 57864 nets, 0 differ
+  eco_route: done at 780 s, 5.73 GB peak
+  eco: after repair, extracted: slow  setup WNS     26.6 ps TNS        0.0 ps, hold WNS     15.8 ps TNS        0.0 ps
+  eco: after repair, extracted: fast  setup WNS    265.5 ps TNS        0.0 ps, hold WNS      0.2 ps TNS        0.0 ps
+
+The stage took 1,407 s (r15: 1,484 s). The 1,005 markers on other nets
+are the block check's own (ECO runbook, section 3.1).
+
+The swap stage then found the late-edge skew over the budget and trimmed
+it in one round:
+
+::
+
+  register skew before swaps: 45.5 ps at SS
+  register skew: round 1, 70 cells, 45.5 to 35.5 ps
+  register skew swaps: 70 cells, skew 35.5 ps at SS
+  after swaps: slow  setup WNS     26.6 ps TNS        0.0 ps, hold WNS     15.8 ps TNS        0.0 ps
+  after swaps: fast  setup WNS    265.5 ps TNS        0.0 ps, hold WNS      0.2 ps TNS        0.0 ps
+  cells 56985 without taps, 7930.5 um2, 1781 on clock nets, 973 hold buffers, SLVT 0.2%
+
+Of the 70 clock buffers (63 BUFx16f, 7 BUFx4), 56 went from L to SL above
+the latest registers and 14 from L to R above the earliest. Setup and hold
+did not move, and no setup, hold or clock slew swap was needed. The stage
+took 296 s.
