@@ -182,3 +182,33 @@ Of the 70 clock buffers (63 BUFx16f, 7 BUFx4), 56 went from L to SL above
 the latest registers and 14 from L to R above the earliest. Setup and hold
 did not move, and no setup, hold or clock slew swap was needed. The stage
 took 296 s.
+
+6 Final layout
+==============
+
+The final stage wrote the database, netlist and GDS; its own global route
+of the layout left 0 overflow on M2 to M7 with 785,980 um of wire (367 s). ``make check-clock`` on the final
+database, beside the views stage:
+
+::
+
+  clock    sinks     corner  count     min     max    mean    skew
+  clk      registers slow     7084   292.9   328.4   315.0    35.5
+  clk      registers fast     7084   183.2   210.8   198.7    27.6
+  clk      banks     slow        4   236.9   256.6   245.5    19.7
+  cfg_clk  registers slow       83    51.3   134.6   127.0    83.3
+  PASS clock-tree: clk insertion 328.4 ps slow (limit 400), 210.8 fast, register skew 35.5/27.6 ps; ...
+
+The skew over the ``clk`` registers meets the 40 ps budget at SS on a
+layout that one ``make signoff`` built from an empty build folder, against
+51.7 ps on r15. The largest slew in the tree is 72.2 ps at SS on the root
+buffer's input (``clkbuf_0_clk/A``, driven by the clk pin's driver), and
+29.8 ps at a register or bank clock pin.
+
+7 Not run
+=========
+
+When this record was last written, the views, register file report and
+sign-off of ``make signoff`` had not ended, so r16 has no sign-off result
+and no hand-off views are committed from it. The own checks other than
+``make check-clock`` have not run on r16's final layout.

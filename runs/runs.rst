@@ -76,6 +76,7 @@ ad76744  global route +6.4 ps   0.0 ps    +0.4 ps   0         n/a     56,984    
 0f70a59  detail route +19.3 ps  0.0 ps    -0.8 ps   n/a       0       56,984    7,930, r16, 14 threads, 5.2 h, skew 39.7 ps at SS (midway)
 0f70a59  ECO          +26.6 ps  0.0 ps    +0.2 ps   n/a       0       56,985    7,930, r16, 1 hold buffer, 2 nets, one round, 1,407 s
 0f70a59  swaps        +26.6 ps  0.0 ps    +0.2 ps   n/a       n/a     56,985    7,931, r16, 70 skew swaps, skew 45.5 to 35.5 ps (late edge)
+0f70a59  global route                                0                                     r16, final stage's own, 785,980 um; check-clock 35.5 ps at SS, PASS
 ======== ============ ========= ========= ========= ========= ======= ========= =====================
 
 2 Records
