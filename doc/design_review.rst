@@ -204,7 +204,7 @@ described in the run records (runs/).
        the builder's insertion delay, whose delay buffers above five array
        gates made the late tail, and the ungated registers get delay
        buffers on their leaf nets to meet the gated branches.
-     - ``make check-clock`` (fails above 40 ps); run r09: 49.6 ps at SS on estimated wires at the tree stage; run r12: 31.7 ps at SS and 20.1 ps at FF on estimated wires at the tree stage (runs/r12_tree.rst, section 2). On the final layout of run r15 the skew is over the budget because of two spare flops on one delay chain (fault C-2).
+     - ``make check-clock`` (fails above 40 ps); run r09: 49.6 ps at SS on estimated wires at the tree stage; run r12: 31.7 ps at SS and 20.1 ps at FF on estimated wires at the tree stage (runs/r12_tree.rst, section 2). On the final layout of run r15 the skew is over the budget because of two spare flops on one delay chain (fault C-2). On run r16's final layout, built from an empty build folder with the fix of C-2 and the swap stage's skew trim, ``make check-clock`` passes at 35.5 ps at SS and 27.6 ps at FF (runs/r16_release.rst, section 6); r16 has no sign-off result yet.
    * - R-4
      - 7,805 hold buffers, 12.7% of the cells, 1,407 of them from the last
        ECO. 6,110 sat on shift paths from QN to SI and 1,688 behind input
@@ -307,7 +307,12 @@ section 4.
        clusters, each register within 10 um of another in its cluster,
        and gives each cluster its own chain. The global route stage
        prints the clock summary, where the late spares already showed.
+       After the route, the swap stage trims a late-edge skew over the
+       budget by clock buffer flavour swaps, which change no wire.
      - Run t15 (tree and global route on r14's placement): skew 42.5 ps
-       at SS on global-route wires against r14's 61.4 ps, largest clock
-       slew at a register 30.7 ps at the tree stage. Not yet routed
-       (runs/r15_eco.rst, section 2).
+       at SS on global-route wires against r14's 61.4 ps (runs/r15_eco.rst,
+       section 2). Run r16, from an empty build folder: largest clock slew
+       at a register 29.8 ps after the route (r14: 80.8 ps), skew 45.5 ps
+       before and 35.5 ps after the trim (70 swaps), and ``make
+       check-clock`` passes at 35.5 ps on the final layout
+       (runs/r16_release.rst, sections 5 and 6).

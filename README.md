@@ -39,18 +39,17 @@ an own check fails and the layout was not built by one `make signoff`.
 
 Still open:
 
-- Register skew over the `clk` registers is 51.7 ps at SS (`make
-  check-clock`), over the 40 ps budget of the specification. Two spare
-  flops behind one delay chain make it (design review, fault C-2); without
-  them it is 36.1 ps. The tree stage of ad76744 gives each cluster of
-  ungated registers its own chain (42.5 ps on global-route wires in runs
-  t15 and r16), and the swap stage of 0f70a59 trims a skew over the budget
-  by clock buffer flavour swaps, which took a copy of r15's ECO layout to
-  35.6 ps (trial t16, `runs/r16_release.rst`).
-- No `make signoff` from an empty build folder has run to the end with
-  the current files. Run r16 started one with both clock fixes, and
-  `runs/r16_release.rst` records how far it ran. The whole run takes about
-  7.5 hours.
+- Register skew over the `clk` registers is 51.7 ps at SS on r15 (`make
+  check-clock`), over the 40 ps budget of the specification, because two
+  spare flops sat behind one delay chain (design review, fault C-2). Run
+  r16 was built by `make signoff` from an empty build folder with the two
+  fixes, a delay chain for each cluster of ungated registers (ad76744) and
+  the swap stage's skew trim by clock buffer flavours (0f70a59). On its
+  final layout `make check-clock` passes at 35.5 ps at SS and 27.6 ps at
+  FF, with setup +26.6 ps and hold +0.2 ps on the flow's extraction
+  (`runs/r16_release.rst`). Its views, register file report and sign-off
+  had not ended when the record was written, so r16 is not signed off.
+  The whole run takes about 7.5 hours, 5.2 of them in the detailed route.
 - The hold slack at FF is +0.045 ps at sign-off on r15, with no margin.
 - The metal-only ECO ran once on a copy of r15 (`cpl_tag[0]` inverted
   through a spare inverter, base layers unchanged, 767 s, 41 GB). Its
@@ -71,6 +70,7 @@ Figures are from run r15 unless the table names another run.
 | Static IR drop per rail | at most 3% (2% for the block) | VDD 0.72%, VSS 0.74% (sign-off) | r15 |
 | Power, sustained workload at TT | none set | 40.64 mW (sign-off), 24.5 mW of it in the banks | r15 |
 | Clock skew over the clk registers | 40 ps at SS (specification, section 9) | 51.7 ps at SS, 34.9 ps at FF (`make check-clock`); 36.1 ps without the two late spare flops | r15 |
+| Clock skew over the clk registers, not signed off | 40 ps at SS | 35.5 ps at SS, 27.6 ps at FF (`make check-clock`), insertion 328.4 ps at SS | r16 |
 | Clock insertion delay, clk | 400 ps (specification, section 9) | 338.5 ps at SS, 215.2 ps at FF (`make check-clock`) | r15 |
 | Hold buffers | 300 per 1,000 flops (specification, section 10.5) | 992 (140 per 1,000 registers), by name count in the stage summary | r15 |
 | Spare cells | about 1% of cell area | 568 cells in 71 groups, 71 of them flops (`make check-floorplan`) | r15 |
@@ -133,7 +133,7 @@ last landing check.
 | `make check-latency`, `check-reset-x`, `check-floorplan`, `check-scan`, `check-vt`, `check-clock`, `check-scan-enable`, `check-faults` | own checks |
 | `make hold-buffers` | hold buffers by path class, clock gate and skew |
 | `make prove-row-zero` | k-induction proof that mutant survivor 111 is equivalent at the ports (about 6 minutes, outside CI) |
-| `make signoff` | everything to GDS, views and the register file report, then `signoff` and the own checks on the final layout (about 5 hours on 8 threads from a clean checkout in run r08, most of it the detailed route, 91 minutes at 26 GB, and the ECO with its new route, 127 minutes at 28 GB; the detailed route of r10 alone took 3.8 hours, that of r11 more than 7 hours on 8 threads, that of r12 5.4 hours, that of r13 6.1 hours and that of r14 3.8 hours on 14; r15's ECO stage 25 minutes and sign-off 30 minutes) |
+| `make signoff` | everything to GDS, views and the register file report, then `signoff` and the own checks on the final layout (about 7.5 hours from an empty build folder on 8 threads, the detailed route on 14; in run r16 the stages up to the global route took 67 minutes, the detailed route 5.2 hours at 27 GB, the ECO stage 23 minutes with a 40 GB peak, the swap and final stages 11 minutes) |
 | `make model` | Murphi ordering models (outside CI) |
 | `make ci` | the landing checks |
 
