@@ -379,30 +379,29 @@ At least 4.0 ns must therefore pass between the last shift edge and the
 capture edge, which one shift period allows. A capture edge one functional
 period (1111 ps) after the last shift edge is not supported.
 
-The times are derived from the final database of run r08, with the wires
-extracted after its ECO, timed one corner at a time with scan_en's input
-delay counted from the mean clock arrival. Before the capture edge, the
-figure is the slowest path from scan_en to an SE pin, plus the pin's setup
-time and the setup uncertainty, less the capture clock latency at the pin.
-After the shift edge, it is the clock latency at the pin plus its hold time
-and the hold uncertainty, less the fastest path from scan_en. Each figure is
-the worst over the SE pins on that clock, and a negative figure means that
-scan_en may change before the edge.
+The requirement was derived on run r08, before the scan enable tree was
+repaired, from the largest figure of that layout with 20% added and
+rounded up to the next 0.5 ns. It stays as stated, since the repaired
+tree needs far less. ``make check-scan-enable`` times scan_en from its pin
+one corner at a time on the final layout, with its input delay counted from
+the mean clock arrival. Before the capture edge, the figure is the slowest
+path from scan_en to an SE pin, plus the pin's setup time and the setup
+uncertainty, less the capture clock latency at the pin. After the shift
+edge, it is the clock latency at the pin plus its hold time and the hold
+uncertainty, less the fastest path from scan_en. Each figure is the worst
+over the SE pins on that clock, and a negative figure means that scan_en
+may change before the edge.
 
-The table gives the figures of run r08.
+The table gives the figures on the final layout of run r16, which is not
+yet signed off.
 
 ====================================== ======== ========== ==========
 Figure                                 Clock    SS         FF
 ====================================== ======== ========== ==========
-scan_en stable before the capture edge clk      2706 ps    1790 ps
-scan_en stable before the capture edge cfg_clk  1511 ps    964 ps
-scan_en stable after the shift edge    clk      247 ps     152 ps
-scan_en stable after the shift edge    cfg_clk  -1046 ps   -639 ps
+scan_en stable before the capture edge clk      257.7 ps   167.1 ps
+scan_en stable before the capture edge cfg_clk  338.3 ps   212.6 ps
+scan_en stable after the shift edge    clk      131.3 ps   98.7 ps
+scan_en stable after the shift edge    cfg_clk  -102.9 ps  -61.8 ps
 ====================================== ======== ========== ==========
 
-The slowest path from scan_en takes 2.88 ns at SS, to SE pins in the operand
-register file and the store queue. The requirement adds 20% to the largest
-figure and rounds up to the next 0.5 ns. The margin is kept because the scan
-enable tree of run r08 has 76 SE pins at SS (83 at FF) over the 320 ps slew
-limit, and its repair will move these figures. They are measured again on
-the signed-off layout.
+No SE pin is over the 320 ps slew limit (worst 146.4 ps at SS).
