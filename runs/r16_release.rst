@@ -205,10 +205,32 @@ layout that one ``make signoff`` built from an empty build folder, against
 buffer's input (``clkbuf_0_clk/A``, driven by the clk pin's driver), and
 29.8 ps at a register or bank clock pin.
 
+Beside the views stage, the own checks that need no sign-off output ran on
+the final layout:
+
+=========================== ======= ===================================================
+Check                       Result  Figures
+=========================== ======= ===================================================
+``make check-clock``        PASS    clk register skew 35.5 ps at SS, 27.6 ps at FF;
+                                    insertion 328.4 ps at SS, 210.8 ps at FF
+``make check-vt``           PASS    SLVT 0.17% of 56,985 cells (96 cells)
+``make check-floorplan``    PASS    utilization 55.97%, opreg region 48.3%, 568 spares
+``make check-scan-enable``  PASS    0 SE pins over 320 ps, worst 146.4 ps at SS; scan_en
+                                    stable 338.3 ps before a capture edge and 131.3 ps
+                                    after a shift edge at SS
+=========================== ======= ===================================================
+
+``make hold-buffers`` counted 973 hold buffers (135.8 per 1,000 flops,
+70.9 um2, 0.89% of the cell area). 955 of them lie on paths from input
+ports to flop D pins, mostly the L2 fill data into the fill queue, whose
+0 ps minimum input delay meets the register clock's insertion delay, and
+18 on shift paths from QN to SI between clock gates. No functional path
+between registers needed one.
+
 7 Not run
 =========
 
 When this record was last written, the views, register file report and
 sign-off of ``make signoff`` had not ended, so r16 has no sign-off result
-and no hand-off views are committed from it. The own checks other than
-``make check-clock`` have not run on r16's final layout.
+and no hand-off views are committed from it. ``make check-scan``,
+``check-latency`` and ``check-reset-x`` had not run on it.

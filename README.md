@@ -73,6 +73,7 @@ Figures are from run r15 unless the table names another run.
 | Clock skew over the clk registers, not signed off | 40 ps at SS | 35.5 ps at SS, 27.6 ps at FF (`make check-clock`), insertion 328.4 ps at SS | r16 |
 | Clock insertion delay, clk | 400 ps (specification, section 9) | 338.5 ps at SS, 215.2 ps at FF (`make check-clock`) | r15 |
 | Hold buffers | 300 per 1,000 flops (specification, section 10.5) | 992 (140 per 1,000 registers), by name count in the stage summary | r15 |
+| Hold buffers, not signed off | 300 per 1,000 flops | 973 (135.8 per 1,000 flops, 955 on input-port paths, 18 on shift paths; `make hold-buffers`) | r16 |
 | Spare cells | about 1% of cell area | 568 cells in 71 groups, 71 of them flops (`make check-floorplan`) | r15 |
 | Issue to first row write into a bank | at most 8 cycles | 6 cycles | 01d8d9e, `make check-latency` |
 | Sustained workload | at most 9 cycles per OPA | 8.57 (sign-off) | r15 |
