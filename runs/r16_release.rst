@@ -222,9 +222,9 @@ Check                       Result  Figures
 
 ``make hold-buffers`` counted 973 hold buffers (135.8 per 1,000 flops,
 70.9 um2, 0.89% of the cell area). 955 of them lie on paths from input
-ports to flop D pins, mostly the L2 fill data into the fill queue, whose
-0 ps minimum input delay meets the register clock's insertion delay, and
-18 on shift paths from QN to SI between clock gates. No functional path
+ports to flop D pins, 854 of them into registers behind the four parts of
+the fill queue's gate ``u_fill/u_gate_spare``, and 18 on shift paths from
+QN to SI between clock gates. No functional path
 between registers needed one.
 
 7 Not run
