@@ -29,13 +29,16 @@ estimate.
 The current layout is run r15: the placement, tree, global and detailed
 route of run r14 (files of 344b51d, built from an empty build folder),
 then the ECO, flavour swap, final and views stages of later commits, each
-redone by `make` because its inputs changed (`runs/r15_eco.rst`). Its
-hand-off views, built from 65eb1aa, are committed under `views/`.
+redone by `make` because its inputs changed (`runs/r15_eco.rst`).
 `signoff run signoff/mxu.toml` on it reads SIGNOFF PASS: 29 groups pass,
 among them slack, electrical items, clocks, routing, DRC, LVS, IR, power,
 gate-level simulation, mutants and the rebuilt views (18.5 minutes on 12
 cores; `runs/signoff.csv`). The block is still not signed off, because
 an own check fails and the layout was not built by one `make signoff`.
+The hand-off views under `views/` are those of run r16 (below), built
+from 0f70a59. Each of the 4,068 figures of their port timing comparison
+is within 2 ps or 1% of the flat timing, the largest difference 1.5 ps,
+and their LEF abstract equals r15's.
 
 Still open:
 
