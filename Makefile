@@ -173,7 +173,7 @@ $(BUILD)/eco_metal/mxu.gds: $(BUILD)/eco_metal/check_base.log eco/stream_gds.tcl
 # of the changed copy
 .PHONY: signoff-eco-metal
 signoff-eco-metal: $(BUILD)/eco_metal/mxu.gds
-	$(SIGNOFF) -D layout=eco_metal --only frozen,gatesim,drc,lvs,routing,antenna,slack,electrical --out build/signoff/eco_metal
+	signoff run signoff/mxu_eco.toml -j $(THREADS) -D layout=eco_metal --only frozen,gatesim,drc,lvs,routing,antenna,slack,electrical --out build/signoff/eco_metal
 
 # =============================================================================
 # Models, bench and checks

@@ -256,8 +256,9 @@ database (365,592 instances, 61,456 routed nets, 12 s).
 2.4 Sign-off of a change
 ------------------------
 
-The sign-off configuration judges a changed copy when it is run with
-``-D layout=eco_metal``. Its ``[frozen]`` table compares that copy with the
+The configuration ``signoff/mxu_eco.toml`` judges a changed copy when it is
+run with ``-D layout=eco_metal``. It is the block's configuration with a
+``[frozen]`` table, which compares that copy with the
 final layout: ports, pins and their order, the outline, the placement, the
 clock tree and the base layers must be unchanged, and M7 to M9 with their
 vias must carry no change. M7 holds the supply pins under the core's M8

@@ -263,7 +263,11 @@ The change was then signed off on its frozen items and its netlist
 -j 2``, which ``make signoff-eco-metal`` now runs, with the ``[frozen]``
 table of the sign-off configuration against the final layout). The base layers,
 ports, pins, placement and clock tree are unchanged, and M7 and the layers
-above carry no change. The testbench sees the inverted bit in every test:
+above carry no change. (The ``[frozen]`` table has since moved to
+``signoff/mxu_eco.toml``, because sign-off stops with an error on a
+``[frozen]`` table whose start is the judged layout itself, which the
+block's own run then met; runs/r16_release.rst, section 7.) The testbench
+sees the inverted bit in every test:
 
 ::
 

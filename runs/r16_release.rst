@@ -227,7 +227,28 @@ the fill queue's gate ``u_fill/u_gate_spare``, and 18 on shift paths from
 QN to SI between clock gates. No functional path
 between registers needed one.
 
-7 Not run
+7 Sign-off
+==========
+
+Before the sign-off of ``make signoff`` started, the hand-off views of r16
+were committed (3324726) and the checkout brought to that commit, and the
+copies for the rebuilt check were made again against them, so that the
+rebuilt check compares r16's views with themselves and not with r15's.
+That commit also brought the ``[frozen]`` table of 28b2b5a into the
+block's sign-off configuration, with the final layout as its start. On
+the block's own layout sign-off stopped that check with an error:
+
+::
+
+  ERROR frozen       0 of 1 items passed, 29 s
+        error run: frozen.start is the final layout itself
+
+so the run cannot read SIGNOFF PASS. The table now stands in a
+configuration of its own for the metal-only change,
+``signoff/mxu_eco.toml`` (run with ``-D layout=eco_metal``), and the
+block's configuration has none.
+
+8 Not run
 =========
 
 When this record was last written, the views, register file report and

@@ -5,7 +5,7 @@ include = ["signoff/mxu.limits.toml", "signoff/mxu.power.toml"]
 design  = "design.json"
 
 # The layout under judgement: the final stage, or a metal-only change on a
-# copy of it (-D layout=eco_metal)
+# copy of it (signoff/mxu_eco.toml with -D layout=eco_metal)
 [vars]
 layout = "final"
 
@@ -14,17 +14,6 @@ synth = "build/mxu/synth/mxu.v"
 odb   = "build/mxu/$layout/mxu.odb"
 gds   = "build/mxu/$layout/mxu.gds"
 
-# ------------------------------------------------------------------------------
-# Base layers of the released layout
-# ------------------------------------------------------------------------------
-# A metal-only change keeps every cell, pin and the outline where the final
-# layout has them. It rewires on M1 to M6 only, so that M7, which holds the
-# supply pins under the core's M8 straps, and the layers above stay as
-# released.
-[frozen]
-start  = "build/mxu/final/mxu.odb"
-keep   = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["M7", "M8", "M9", "V6", "V7", "V8"]
 
 # ------------------------------------------------------------------------------
 # Macros
