@@ -227,6 +227,28 @@ the fill queue's gate ``u_fill/u_gate_spare``, and 18 on shift paths from
 QN to SI between clock gates. No functional path
 between registers needed one.
 
+The register file report (``make regfile``) on r16's final layout:
+
+::
+
+  cells named under u_opreg             20261 cells     2771.8 um2
+  region opreg, with buffers            21130 cells     2998.3 um2
+  region opreg outline                                  5990.6 um2, 50.1% filled
+  port                                       setup SS    hold SS   setup FF    hold FF
+  read A (to the array's A register)            212.1       43.6      589.4       16.0
+  read B (to the array's B registers)           257.8       27.5      529.2       12.6
+  read store (to the store queue)               227.2       54.8      599.1       20.8
+  write fill (from the fill queue)              669.5       44.5      851.1       11.9
+  write move (from the row path)                208.4       95.9      571.0       42.6
+  write enables (to the register gates)         338.8      250.3      707.2      125.8
+  overflow, whole block (last pass)         0
+  overflow markers in region opreg          0
+
+The views stage wrote every view. Each of the 4,068 figures of the port
+timing comparison passed, the largest difference 1.5 ps (clock to output
+of ``l2_store_data[107]`` at SS), and the LEF abstract equals r15's but
+for its header line.
+
 7 Sign-off
 ==========
 
