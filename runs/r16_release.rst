@@ -273,7 +273,7 @@ block's configuration has none.
 8 Not run
 =========
 
-When this record was last written, the views, register file report and
-sign-off of ``make signoff`` had not ended, so r16 has no sign-off result
-and no hand-off views are committed from it. ``make check-scan``,
-``check-latency`` and ``check-reset-x`` had not run on it.
+When this record was last written, the sign-off run of ``make signoff``
+was still running, and ``make check-scan``, ``check-latency`` and
+``check-reset-x`` had not run on r16. A sign-off run with the corrected
+configuration, and the release run, have not been made.

@@ -50,8 +50,12 @@ Still open:
   the swap stage's skew trim by clock buffer flavours (0f70a59). On its
   final layout `make check-clock` passes at 35.5 ps at SS and 27.6 ps at
   FF, with setup +26.6 ps and hold +0.2 ps on the flow's extraction
-  (`runs/r16_release.rst`). Its views, register file report and sign-off
-  had not ended when the record was written, so r16 is not signed off.
+  (`runs/r16_release.rst`). Its views and register file report are
+  built. Its sign-off run stopped the frozen check with an error, because
+  the `[frozen]` table of the metal-only change stood in the block's own
+  configuration with the final layout as its start; the table now has a
+  configuration of its own (`signoff/mxu_eco.toml`). r16 therefore has no
+  SIGNOFF PASS yet and is not signed off.
   The whole run takes about 7.5 hours, 5.2 of them in the detailed route.
 - The hold slack at FF is +0.045 ps at sign-off on r15, with no margin.
 - The metal-only ECO ran once on a copy of r15 (`cpl_tag[0]` inverted
