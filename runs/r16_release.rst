@@ -265,7 +265,23 @@ the block's own layout sign-off stopped that check with an error:
   ERROR frozen       0 of 1 items passed, 29 s
         error run: frozen.start is the final layout itself
 
-so the run cannot read SIGNOFF PASS. The table now stands in a
+so the run cannot read SIGNOFF PASS. Its other groups ran on:
+
+::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  rebuilt      7 of 7 items passed, 1 s
+  PASS  equiv        6 of 6 items passed, 174 s
+  PASS  electrical   13 of 13 items passed, 360 s
+  PASS  slack        36 of 36 items passed, 370 s
+  PASS  lvs          7 of 7 items passed, 432 s
+  PASS  power        4 of 4 items passed, 966 s
+  PASS  clocks       16 of 16 items passed, 1006 s
+  PASS  routing      6 of 6 items passed, 1119 s
+
+with design, bench, coverage, size, structure, placement, grid, crossings,
+macros, rtl, parasitics, corners, constrained, exceptions and sdc passing
+too. The table now stands in a
 configuration of its own for the metal-only change,
 ``signoff/mxu_eco.toml`` (run with ``-D layout=eco_metal``), and the
 block's configuration has none.
