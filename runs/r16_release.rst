@@ -279,9 +279,22 @@ so the run cannot read SIGNOFF PASS. Its other groups ran on:
   PASS  clocks       16 of 16 items passed, 1006 s
   PASS  routing      6 of 6 items passed, 1119 s
 
+  PASS  mutants      2 of 2 items passed, 1428 s
+  PASS  ir           2 of 2 items passed, 1463 s
+  PASS  drc          3 of 3 items passed, 1472 s
+  PASS  gatesim      22 of 22 items passed, 1540 s
+  PASS  record       16 of 16 items passed, 0 s
+  figures: ... cell_area_um2=7930.5 wire_length_um=6.7204e+05 power_mw=40.739 period_ns=1.111 setup_slack_ns=0.026503 hold_slack_ns=7.2e-05 ...
+  SIGNOFF FAIL mxu (not signed off): 30 passed; failed: frozen; not applicable: antenna, levels, faults
+
 with design, bench, coverage, size, structure, placement, grid, crossings,
-macros, rtl, parasitics, corners, constrained, exceptions and sdc passing
-too. The table now stands in a
+macros, rtl, parasitics, corners, constrained, exceptions, sdc and goals
+passing too. Every check of the layout passed, and the one failure is the
+misplaced frozen table: setup +26.5 ps at SS, hold +0.072 ps at FF, power
+40.74 mW, and the figures lie within 2% of r15's record. The own checks
+that ``make signoff`` runs after it passed as far as this record goes:
+check-floorplan, check-latency, check-reset-x, check-scan (16 chains,
+30,360 bits, 0 wrong) and check-vt. The table now stands in a
 configuration of its own for the metal-only change,
 ``signoff/mxu_eco.toml`` (run with ``-D layout=eco_metal``), and the
 block's configuration has none.
@@ -289,7 +302,5 @@ block's configuration has none.
 8 Not run
 =========
 
-When this record was last written, the sign-off run of ``make signoff``
-was still running, and ``make check-scan``, ``check-latency`` and
-``check-reset-x`` had not run on r16. A sign-off run with the corrected
-configuration, and the release run, have not been made.
+A sign-off run with the corrected configuration, its record in
+``runs/signoff.csv``, and the release run have not been made.

@@ -77,6 +77,7 @@ ad76744  global route +6.4 ps   0.0 ps    +0.4 ps   0         n/a     56,984    
 0f70a59  ECO          +26.6 ps  0.0 ps    +0.2 ps   n/a       0       56,985    7,930, r16, 1 hold buffer, 2 nets, one round, 1,407 s
 0f70a59  swaps        +26.6 ps  0.0 ps    +0.2 ps   n/a       n/a     56,985    7,931, r16, 70 skew swaps, skew 45.5 to 35.5 ps (late edge)
 0f70a59  global route                                0                                     r16, final stage's own, 785,980 um; check-clock 35.5 ps at SS, PASS
+3324726  sign-off     +26.5 ps  0.0 ps    +0.1 ps   n/a       0       56,985    7,931, r16, signoff 1.6d, 30 pass, FAIL frozen (config error only)
 ======== ============ ========= ========= ========= ========= ======= ========= =====================
 
 2 Records

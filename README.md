@@ -54,8 +54,10 @@ Still open:
   built. Its sign-off run stopped the frozen check with an error, because
   the `[frozen]` table of the metal-only change stood in the block's own
   configuration with the final layout as its start; the table now has a
-  configuration of its own (`signoff/mxu_eco.toml`). r16 therefore has no
-  SIGNOFF PASS yet and is not signed off.
+  configuration of its own (`signoff/mxu_eco.toml`). Every other group
+  passed (30, among them slack at +26.5 ps SS and +0.072 ps FF, clocks,
+  routing, DRC, LVS, IR and gate-level simulation), but r16 has no SIGNOFF
+  PASS yet and is not signed off.
   The whole run takes about 7.5 hours, 5.2 of them in the detailed route.
 - The hold slack at FF is +0.045 ps at sign-off on r15, with no margin.
 - The metal-only ECO ran once on a copy of r15 (`cpl_tag[0]` inverted
