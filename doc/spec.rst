@@ -234,10 +234,13 @@ cfg_clk  5 ns        10 ns      register port handshake, about 90 flops
 
 The register port crosses into ``clk`` by a four-phase request and
 acknowledge. Each level passes a two-flop synchronizer. The address, write
-data and write flag are held in ``cfg_clk`` registers while the request is
-high, and the read data is held in a ``clk`` register before the acknowledge
-rises, so every multi-bit value is stable while it is sampled. The held
-registers have no reset.
+data and write flag are loaded into ``cfg_clk`` registers at the edge that
+raises the request, and the read data into a ``clk`` register at the edge
+that raises the acknowledge. The other side first uses a held value at the
+second edge of its clock after the one at which the first synchronizer
+stage can catch the level, and the held value is bounded to settle within
+1111 ps of its launch, so every multi-bit value is stable when it is
+sampled. The held registers have no reset.
 
 5.3 Resets
 ----------

@@ -49,6 +49,35 @@ proc setup_slack_through {inst} {
   return $worst
 }
 
+# Logic cells of a path's data path, by name. The pins of a path run from
+# its endpoint back to the clock port, through the launch register and the
+# launch clock's tree, so the walk stops at the launch register or an input
+# port, and a pin on a clock net is never taken: a flavour swap there moves
+# the register skew that the swap stage trims.
+proc data_path_cells {path_end} {
+  set cells {}
+  set pins [[$path_end path] pins]
+  if {[lindex $pins 0] ne [[$path_end vertex] pin]} {
+    error "path pins do not start at the endpoint [get_full_name [[$path_end vertex] pin]]"
+  }
+  foreach pin [lrange $pins 1 end] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      break
+    }
+    set inst   [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential]} {
+      break
+    }
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      continue
+    }
+    dict set cells [$inst getName] $inst
+  }
+  return $cells
+}
+
 # Setup: each round takes the paths under the margin at the slow corner and
 # moves every cell on their data path one flavour faster: R to L, or L to
 # SL where no R cell is left on the path. Rounds end when setup meets the
@@ -60,19 +89,7 @@ proc swap_for_setup {stage margin} {
                  -endpoint_path_count 1 -slack_max $margin -sort_by_slack]
     set moves {}
     foreach path_end $paths {
-      set on_path {}
-      foreach pin [[$path_end path] pins] {
-        # A port has no instance
-        set iterm [sta::sta_to_db_pin $pin]
-        if {$iterm eq "NULL" || $iterm eq ""} {
-          continue
-        }
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} {
-          continue
-        }
-        dict set on_path [$inst getName] $inst
-      }
+      set on_path [data_path_cells $path_end]
       # R cells first; L cells only on a path with no R cell left
       set flavour_r [dict filter $on_path script {name inst} {string match *_R [[$inst getMaster] getName]}]
       set chosen [expr {[dict size $flavour_r] > 0 ? $flavour_r : $on_path}]
@@ -109,21 +126,7 @@ proc swap_for_hold {stage reserve} {
     # collected before their setup paths are searched.
     set candidates {}
     foreach path_end $paths {
-      foreach pin [[$path_end path] pins] {
-        set iterm [sta::sta_to_db_pin $pin]
-        if {$iterm eq "NULL" || $iterm eq ""} {
-          continue
-        }
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} {
-          continue
-        }
-        # The path's pins start in the launch clock's tree, whose cells stay
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-          continue
-        }
-        dict set candidates [$inst getName] $inst
-      }
+      set candidates [dict merge $candidates [data_path_cells $path_end]]
     }
     set path_count [llength $paths]
     set moves {}

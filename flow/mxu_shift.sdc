@@ -104,9 +104,11 @@ set_output_delay {*}$outside -min 0    [get_ports {scan_out[15]}]
 # Crossings between clk and cfg_clk
 # =============================================================================
 
-# The held request fields are written one cfg_clk edge before the request
-# level rises and stay put until the acknowledge returns, so clk reads them
-# two synchronizer edges later. Bounded to 1111 ps, hold not checked.
+# The held request fields are loaded at the cfg_clk edge that raises the
+# request level, and stay put until the acknowledge returns. clk first uses
+# them at the second edge after the one at which the first synchronizer
+# stage can catch the level, so they settle within the 1111 ps bound a clk
+# period before that use. Hold not checked.
 set held_request [get_cells {u_regs/held_we* u_regs/held_addr* u_regs/held_wdata*}]
 set_max_delay 1111 -ignore_clock_latency -from $held_request -to [get_clocks clk]
 set_false_path -hold -from $held_request -to [get_clocks clk]
@@ -123,9 +125,10 @@ set ack_level [get_cells u_regs/ack_level*]
 set_max_delay 1111 -ignore_clock_latency -from $ack_level -to [get_pins u_regs/u_ack_sync/first_stage*/D]
 set_false_path -hold -from $ack_level -to [get_pins u_regs/u_ack_sync/first_stage*/D]
 
-# The read-data hold register is loaded in the clk cycle that raises the
-# acknowledge level, and cfg_clk samples it after that level has passed its
-# synchronizer. Bounded to 1111 ps, hold not checked.
+# The read-data hold register is loaded at the clk edge that raises the
+# acknowledge level. reg_rdata takes it at the second cfg_clk edge after the
+# one at which the first synchronizer stage can catch the level, so it
+# settles within the 1111 ps bound well before that. Hold not checked.
 set read_hold [get_cells u_regs/read_hold*]
 set_max_delay 1111 -ignore_clock_latency -from $read_hold -to [get_clocks cfg_clk]
 set_false_path -hold -from $read_hold -to [get_clocks cfg_clk]

@@ -117,6 +117,11 @@ proc swap_all {moves side} {
 # not tried again. On run r15's ECO layout two rounds took the skew from
 # 60.2 to 35.6 ps with 289 swaps, 257 of them to R, for 0.8 ps of setup.
 set skew_budget 40.0
+
+# SKEW_BUDGET sets a tighter budget, to see the end check of the stage fail
+if {[info exists ::env(SKEW_BUDGET)]} {
+  set skew_budget $::env(SKEW_BUDGET)
+}
 set skew_swaps  0
 set tried       {}
 set arrivals    [register_arrivals]
@@ -270,6 +275,12 @@ foreach corner {slow fast} {
 }
 set hold_after [expr {min([hold_slack slow], [hold_slack fast])}]
 
+# The hold and clock slew swaps above can also change clock buffers, so
+# the skew is measured again after every swap.
+set final_skew [arrival_spread [register_arrivals]]
+puts $summary [format "register skew after all swaps: %.1f ps at SS, budget %.1f ps" $final_skew $skew_budget]
+puts [format "swap: register skew after all swaps %.1f ps at SS" $final_skew]
+
 # A swap to a faster flavour may take hold slack from paths through the
 # same cells, and a slower one setup slack: the stage fails if hold got
 # worse below zero or setup fell below zero.
@@ -280,6 +291,10 @@ if {$hold_after < 0 && $hold_after < $hold_before} {
 if {[setup_slack slow] < 0} {
   close $summary
   error "swaps left setup at [setup_slack slow] ps, see $reports/summary.txt"
+}
+if {$final_skew > $skew_budget} {
+  close $summary
+  error [format "swaps left register skew at %.1f ps, over the %.1f ps budget, see %s" $final_skew $skew_budget $reports/summary.txt]
 }
 
 write_db $out/mxu.odb

@@ -53,12 +53,12 @@ reason = "the register port's four-phase handshake passes the request level into
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs*held_we*", "u_regs*held_addr*", "u_regs*held_wdata*"]
-reason = "held request fields, loaded through a cfg_clk gate before the request level rises and read in clk only while the synchronized request is high"
+reason = "held request fields, loaded at the cfg_clk edge that raises the request level and first used in clk at the second edge after the first stage of the two-flop request synchronizer can catch that level, so they settle within the 1111 ps bound a clk period before use"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs*read_hold*"]
-reason = "read data held in clk before the acknowledge level rises, loaded into reg_rdata through a cfg_clk gate enabled by the synchronized acknowledge"
+reason = "read data, loaded into read_hold at the clk edge that raises the acknowledge level and into reg_rdata at the second cfg_clk edge after the first stage of the two-flop acknowledge synchronizer can catch that level, so it settles within the 1111 ps bound before use"
 
 [[crossing]]
 scheme = "reset"
