@@ -6,7 +6,7 @@ kit   = "asap7"
 cells = 104000        # ceiling: twice the 52,000-cell estimate
 
 [limits]
-ir_drop_pct = 3       # static drop per rail
+ir_drop_pct = 2       # static drop per rail: the block's share of 3%, 1% left to the core's grid
 
 # signal routing on M1 to M7; M8 and M9 belong to the core's grid
 [routing]

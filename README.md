@@ -76,7 +76,7 @@ Figures are from run r15 unless the table names another run.
 | Hold at FF, 8 ps uncertainty, extracted | WNS >= 0 | +0.045 ps (sign-off) | r15 |
 | Slew | 320 ps | 0 pins over (sign-off); worst SE pin 149.9 ps at SS (`make check-scan-enable`) | r15 |
 | Clock slew at the typical corner | 60 ps (sign-off) | pass (sign-off); 61.6 ps at one spare flop before the swap of 30fe109 | r15 |
-| Static IR drop per rail | at most 3% (2% for the block) | VDD 0.72%, VSS 0.74% (sign-off) | r15 |
+| Static IR drop per rail | at most 2% (the block's share of 3%) | VDD 0.72%, VSS 0.74% (sign-off) | r15 |
 | Power, sustained workload at TT | none set | 40.64 mW (sign-off), 24.5 mW of it in the banks | r15 |
 | Clock skew over the clk registers | 40 ps at SS (specification, section 9) | 51.7 ps at SS, 34.9 ps at FF (`make check-clock`); 36.1 ps without the two late spare flops | r15 |
 | Clock skew over the clk registers, not signed off | 40 ps at SS | 35.5 ps at SS, 27.6 ps at FF (`make check-clock`), insertion 328.4 ps at SS | r16 |
