@@ -213,8 +213,10 @@ described in the run records (runs/).
      - Scan chains follow clock gate parts. Hold is repaired with no
        margin beyond the SDC's 8 ps before routing, but for 6 ps on
        input-port paths at global route (their misses after extraction in
-       run r10), and with 8 ps in an ECO that routes again. The
-       specification (section 10.5) sets a hold-buffer budget.
+       run r10). The ECO stage repairs with no margin either, also when it
+       routes the whole block again, and then relies on the swap stage's
+       hold swaps. The specification (section 10.5) sets a hold-buffer
+       budget.
      - ``make hold-buffers``, run r09: 823 hold buffers at the tree stage
    * - R-5
      - The ECO routed the whole block again (127 minutes, 28 GB), and it

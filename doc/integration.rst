@@ -298,7 +298,8 @@ the whole clk period of 1111 ps, of which 555 ps lie outside the block.
 port and scan chain 15. The core clocks the register port's requester with
 it and balances the cfg_clk pin against that requester on the mean arrival
 of section 4.1 (116.1 ps at SS in run r15). cfg_clk needs no relation to clk
-or to the L2 clock.
+or to the L2 clock. cfg_clk may stop while no register access is in flight
+(reg_req and reg_ack low), outside a reset.
 
 4.4 Port timing
 ---------------
@@ -405,8 +406,9 @@ beats without completion (Andesite-MXU Interface Specification, section 7.2).
 The L2 ports carry no tag, and the L2 side pairs beats with ops by order
 alone. The L2 side must therefore be reset together with the compute domain,
 or be idle when rst_n falls. Idle means that every op issued to the block has
-completed and no fill beat has been sent ahead of its LOAD. Otherwise the
-beat streams stay shifted against the ops until both sides are reset again.
+completed, no fill beat has been sent ahead of its LOAD, and no op is issued
+from the fall of rst_n until the reset ends. Otherwise the beat streams stay
+shifted against the ops until both sides are reset again.
 
 The core's issue stage must drop its count of outstanding block ops with
 rst_n, because a discarded op returns no completion. A discarded op also

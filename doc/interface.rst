@@ -134,7 +134,8 @@ Tiles and operand registers have no reset. After power-up every tile row is
 undefined until a ZERO writes it, and every operand register until a LOAD or
 MOVE writes it. An OPA on an undefined row, or with an undefined operand,
 leaves the row undefined, and a MOVE of an undefined row leaves its register
-undefined.
+undefined. An illegal OPA leaves the tile unchanged, whatever its other
+operand holds.
 
 4 Ordering
 ==========
@@ -204,8 +205,8 @@ Illegal LOAD or register STORE     still takes or gives one beat in its place
 among legal ones                   in the stream
 Two register-port requests         impossible: the four-phase handshake
                                    allows one at a time
-Counter write and counted event    the written value wins; the event in that
-in one cycle                       cycle is lost
+Counter write and counted event    the written value wins and the event is
+at one edge                        lost (section 6.2)
 ENABLE cleared while ops are       accepted ops complete; no op is accepted
 outstanding                        after reg_ack for the write is seen high
 ================================= =============================================
@@ -227,20 +228,26 @@ is ahead of it
 Row-path rate                                    one row per cycle
 OPA rate, back to back, also into one tile       one per 8 cycles
 Row STOREs of one tile, store port ready         one beat per cycle
+LOAD starts                                      at most one per 2 cycles
 Store queue                                      6 beats
 Fill buffer                                      2 beats
 ================================================ ==============================
 
-op_ready is low while the op queue is full, while 8 ops are outstanding, while
-ENABLE is 0, and during a compute reset. The op port has no other stall.
+op_ready is low while the op queue is full, while 8 ops are outstanding, in
+every cycle that follows a cycle with ENABLE at 0, and during a compute reset.
+The op port has no other stall. An op stops counting as outstanding in the
+cycle in which cpl_valid presents its completion, so op_ready can be high in
+that cycle. An op leaves the op queue when its first row is picked, and a
+LOAD when it starts.
 
-The row path picks one row per cycle in acceptance order, as the
-Andesite-MXU Specification, section 4, gives. OPA and ZERO take eight row
-slots, also when illegal, and STORE and MOVE take one. A reserved op and a
-MOVE to a register number of NREG or more take no slot and no queue entry. A
-bubble is inserted, and counted in CONFLICT, in each cycle in which the next
-row would read a bank that the row picked two edges before writes. Reads are
-made by OPA rows, row STOREs and MOVEs, and writes by OPA and ZERO rows.
+The row path picks one row per cycle in acceptance order, as the Andesite-MXU
+Specification, section 4, gives. OPA and ZERO take eight row slots, also when
+illegal, and STORE and MOVE take one. A reserved op and a MOVE to a register
+number of NREG or more take no slot and no queue entry. A bubble is inserted,
+and counted in CONFLICT, in each cycle in which the next row could otherwise
+be picked and would read a bank that the row picked two edges before writes.
+Reads are made by OPA rows, row STOREs and MOVEs, and writes by OPA and ZERO
+rows.
 
 6 Register port
 ===============
@@ -265,7 +272,8 @@ and ignores writes, and is still acknowledged.
 ======= ========= ====== ===== ================================================
 Address Name      Access Reset Contents
 ======= ========= ====== ===== ================================================
-0x000   CTRL      RW     0x1   bit 0 ENABLE. While 0, op_ready is low.
+0x000   CTRL      RW     0x1   bit 0 ENABLE. op_ready is low in every
+                                cycle that follows a cycle with ENABLE at 0.
                                 Other bits read 0
 0x004   STATUS    RO           bit 0 BUSY: an accepted op has not completed.
                                 Bits 11:8 NREG. Other bits read 0
@@ -277,8 +285,11 @@ Address Name      Access Reset Contents
 ======= ========= ====== ===== ================================================
 
 The counters are 32 bits and wrap modulo 2^32. A write sets a counter to the
-written value. A read returns the value at the clk edge at which the engine
-performs it.
+written value. OPCOUNT and ILLEGAL count a completion at the clk edge that
+takes it, and CONFLICT and STALL count a cycle at the edge after the one that
+ends it. A read returns the count from before the edge at which the engine
+performs it. A write sets the counter at that edge, and the event that the
+counter would have counted at that edge is lost.
 
 reg_rdata holds the data of the most recent read. A write, and a
 configuration reset, leave it unchanged, except that a read answered at the
@@ -297,15 +308,16 @@ domain. Each must stay low for at least 16 clk cycles and 8 cfg_clk cycles,
 with both clocks running. These lengths clear the synchronizers, the
 handshake in flight in the other domain and the pipelines.
 
-A domain is in reset from the third edge of its clock that samples its reset
-pin low, to the second edge that samples it high. While a domain is in reset,
-none of its ports accepts a transfer: op_ready, l2_fill_ready, l2_store_valid
-and cpl_valid are low in a compute reset, and reg_ack is low in a
-configuration reset. At the first two edges that sample the pin low, a
-transfer may still take place. An op or fill beat taken then is discarded
-with the rest of the domain's state, and a completion, store beat or
-acknowledge given then stands. The first transfer after a reset may take place at the
-first edge after the reset ends at which the port's handshake allows it.
+A domain is in reset at every edge of its clock from the third that samples
+its reset pin low to the second that samples it high, both included. While a
+domain is in reset, none of its ports accepts a transfer: op_ready,
+l2_fill_ready, l2_store_valid and cpl_valid are low in a compute reset, and
+reg_ack is low in a configuration reset. At the first two edges that sample
+the pin low, a transfer may still take place. An op or fill beat taken then is
+discarded with the rest of the domain's state, and a completion, store beat or
+acknowledge given then stands. The first transfer after a reset may take place
+at the first edge after the reset ends at which the port's handshake allows
+it.
 
 7.2 Compute reset
 -----------------
@@ -341,7 +353,9 @@ idle once both have ended.
 
 * The L2 side must be reset with the compute domain, or be idle, because a
   compute reset discards buffered beats and the L2 side pairs beats with ops
-  by order alone.
+  by order alone. Idle means that every op issued to the block has completed,
+  no fill beat has been sent ahead of its LOAD, and no op is issued from the
+  fall of rst_n until the reset ends.
 * cpl_valid must be taken in every cycle.
 * scan_en must be 0 in functional mode.
 

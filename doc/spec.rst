@@ -130,19 +130,20 @@ The ordering models of section 4.6 settled the exact form of rule 3 and of
 the LOAD lane:
 
 * A LOAD registered at edge L writes at L+1, so a read in the cycle from L to
-  L+1 still sees the old value. A LOAD to an OPA's A register may start at the
-  edge that picks the OPA's last row. A register STORE keeps its register
+  L+1 still sees the old value. A LOAD to an OPA's A register starts one edge
+  after the edge that picks the OPA's last row at the earliest. A register STORE keeps its register
   busy while it is in its R or M stage. A started OPA never holds a LOAD on
   its B register, because B is read in the first R stage.
 * A LOAD may start only on a fill beat that no earlier LOAD has claimed. A
-  LOAD in its write cycle still holds the head, so the next LOAD waits for
-  the following beat or for the pop. Without this rule two LOADs back to back
+  LOAD in its write cycle still holds the head, so the next LOAD starts one
+  edge after the pop at the earliest. Without this rule two LOADs back to back
   take one beat, and the fill stream shifts by one.
 * A MOVE waits like a reader of its destination: while its pending bit is set
   or an older LOAD to it has not started. It needs no check against older
   readers, because it writes at P+5, after every older read.
-* A register number of NREG or more causes no hazard, sets no pending bit and
-  makes no register busy. The op keeps its place in its lane.
+* A register number of NREG or more sets no pending bit, and the other checks
+  of rule 3 compare it like a register number, so ops that name the same such
+  number keep the order of rule 3. The op keeps its place in its lane.
 * A rule 1 bubble only falls ahead of an op's first row, so reader tracking
   does not count bubbles.
 * A pending bit is never bypassed. A reader is picked one edge after the
@@ -391,7 +392,7 @@ The nets above the gates and the register leaves use a non-default rule of
 twice the spacing on M4 to M7, at the layers' own width. Every routing
 layer is rectangle-only, and a trunk at twice the width as well slowed
 detailed routing to half its speed (run r09). Gate groups whose
-registers are clocked more than 15 ps ahead of the median get delay buffers
+registers are clocked more than 10 ps ahead of the median get delay buffers
 on their clock input. The ungated registers of a leaf net are split into
 clusters, each register within 10 um of another in its cluster, and each
 cluster gets a delay chain of its own.
@@ -439,7 +440,9 @@ and 666 ps on the core ports, so every port has a register next to its pin.
 10.2 Threshold voltage
 ----------------------
 
-SLVT cells are limited to 25% of cells. Flops and the clock tree use LVT.
+SLVT cells are limited to 25% of cells. Flops use LVT. The clock tree is
+built of LVT cells, and the swap stage may move a clock buffer to RVT or SLVT
+to trim the register skew, and to SLVT to meet the clock slew limit.
 Synthesis maps logic to LVT and RVT only, and timing repair may add SLVT.
 
 10.3 Static IR drop
@@ -484,8 +487,10 @@ beyond the SDC's uncertainty before routing, except on input-port paths,
 which get 6 ps at global route. In run r10 those paths were the only hold
 misses after extraction (up to 5.1 ps), because their budget counts from
 the mean clock arrival, which the capture register's clock leaves when
-extraction moves it. An ECO that routes the block again repairs with 8 ps,
-since every wire changes. ``make hold-buffers`` counts the buffers by class
+extraction moves it. The ECO stage repairs hold with no margin beyond the
+SDC's uncertainty, whether it routes only the changed nets or the whole
+block again, and after a whole-block route the hold swaps of the swap stage
+mend what the new wires take. ``make hold-buffers`` counts the buffers by class
 on the final layout.
 
 10.6 Spare cells
