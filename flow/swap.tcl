@@ -283,18 +283,24 @@ puts [format "swap: register skew after all swaps %.1f ps at SS" $final_skew]
 
 # A swap to a faster flavour may take hold slack from paths through the
 # same cells, and a slower one setup slack: the stage fails if hold got
-# worse below zero or setup fell below zero.
+# worse below zero, setup fell below zero or the skew is over the budget,
+# and names every one of these that holds.
+set faults {}
 if {$hold_after < 0 && $hold_after < $hold_before} {
-  close $summary
-  error "swaps left hold at $hold_after ps, see $reports/summary.txt"
+  lappend faults "hold at $hold_after ps"
 }
 if {[setup_slack slow] < 0} {
-  close $summary
-  error "swaps left setup at [setup_slack slow] ps, see $reports/summary.txt"
+  lappend faults "setup at [setup_slack slow] ps"
 }
 if {$final_skew > $skew_budget} {
+  lappend faults [format "register skew at %.1f ps, over the %.1f ps budget" $final_skew $skew_budget]
+}
+if {[llength $faults] > 0} {
+  foreach fault $faults {
+    puts $summary "swaps left $fault"
+  }
   close $summary
-  error [format "swaps left register skew at %.1f ps, over the %.1f ps budget, see %s" $final_skew $skew_budget $reports/summary.txt]
+  error "swaps left [join $faults {, }], see $reports/summary.txt"
 }
 
 write_db $out/mxu.odb
