@@ -78,6 +78,10 @@ ad76744  global route +6.4 ps   0.0 ps    +0.4 ps   0         n/a     56,984    
 0f70a59  swaps        +26.6 ps  0.0 ps    +0.2 ps   n/a       n/a     56,985    7,931, r16, 70 skew swaps, skew 45.5 to 35.5 ps (late edge)
 0f70a59  global route                                0                                     r16, final stage's own, 785,980 um; check-clock 35.5 ps at SS, PASS
 3324726  sign-off     +26.5 ps  0.0 ps    +0.1 ps   n/a       0       56,985    7,931, r16, signoff 1.6d, 30 pass, FAIL frozen (config error only)
+546086f  placement    +9.9 ps   0.0 ps    -8.2 ps   0         n/a     54,202    7,126, r17 from empty, as r16
+546086f  clock tree   +10.4 ps  0.0 ps    -0.1 ps   n/a       n/a     56,623    7,887 with tree, r17, as r16
+546086f  global route +6.4 ps   0.0 ps    +0.4 ps   0         n/a     56,984    7,930, r17, as r16, skew 42.5 ps (grt wires)
+546086f  detail route                                         620                         r17, stopped in pass 5 for time, passes 0 to 4 as r16
 ======== ============ ========= ========= ========= ========= ======= ========= =====================
 
 2 Records
@@ -120,6 +124,9 @@ The runs that decided something have a record of their own.
   of r15.
 * ``r16_release.rst``: the build from an empty folder with the tree of
   ad76744, and the swap stage's skew trim on a copy of r15 (t16).
+* ``r17_release.rst``: the swap stage's setup swaps on the launch clock
+  tree and its skew check after every swap, the crossing reasons, and the
+  build from an empty folder that was stopped in the detailed route.
 * ``r05_extracted.rst``: the first extracted timing and layout checks, on
   the placement of 85ec29a, and the wire estimate that followed.
 * ``cells.rst``: cells, flops and area by unit at each synthesis.

@@ -26,47 +26,53 @@ frozen at 01d8d9e and the outline is fixed at 158.76 x 158.76 um. Every
 timing figure rests on the bank's typical-only Liberty view, so it is an
 estimate.
 
-The current layout is run r15: the placement, tree, global and detailed
-route of run r14 (files of 344b51d, built from an empty build folder),
-then the ECO, flavour swap, final and views stages of later commits, each
-redone by `make` because its inputs changed (`runs/r15_eco.rst`).
-`signoff run signoff/mxu.toml` on it reads SIGNOFF PASS: 29 groups pass,
-among them slack, electrical items, clocks, routing, DRC, LVS, IR, power,
-gate-level simulation, mutants and the rebuilt views (18.5 minutes on 12
-cores; `runs/signoff.csv`). The block is still not signed off, because
-an own check fails and the layout was not built by one `make signoff`.
-The hand-off views under `views/` are those of run r16 (below), built
-from 0f70a59. Each of the 4,068 figures of their port timing comparison
-is within 2 ps or 1% of the flat timing, the largest difference 1.5 ps,
-and their LEF abstract equals r15's.
+Three layouts stand behind the figures below.
+
+- Run r15 (`runs/r15_eco.rst`): `signoff run signoff/mxu.toml` reads
+  SIGNOFF PASS (29 groups, 18.5 minutes on 12 cores, `runs/signoff.csv`),
+  but `make check-clock` fails at 51.7 ps of register skew at SS against
+  the 40 ps budget (design review, fault C-2), and the layout was not built
+  by one `make signoff`.
+- Run r16 (`runs/r16_release.rst`): `make signoff` from an empty build
+  folder with the files of 0f70a59. `make check-clock` passes at 35.5 ps
+  at SS and 27.6 ps at FF, and every other own check passes. Its sign-off
+  run passed 30 groups (slack +26.5 ps at SS and +0.072 ps at FF, clocks,
+  routing, DRC, LVS, IR, gate-level simulation, rebuilt views) and stopped
+  the frozen check with an error, because the `[frozen]` table of the
+  metal-only change then stood in the block's own configuration. r16 has
+  no SIGNOFF PASS. The hand-off views under `views/` are r16's.
+- Run r17 (`runs/r17_release.rst`): `make signoff` from an empty build
+  folder with the current flow files. Its stages up to the global route
+  equal r16's, and its detailed route repeated r16's markers pass by pass,
+  but the run was stopped in the detailed route, because the whole run
+  takes longer than the time it had on its machine.
+
+The current flow files differ from those of r16 in the swap stage: its
+setup swaps leave cells on clock nets alone, and the stage fails when the
+register skew after all its swaps is over the budget (546086f, 0c88b2c).
+r16's swap stage made no setup swap, so its layout is expected to be the
+same with these files, but no layout built with them has been signed off.
+The static IR drop limit is now the block's share of 2% per rail, and no
+sign-off run has judged a layout against it yet.
 
 Still open:
 
-- Register skew over the `clk` registers is 51.7 ps at SS on r15 (`make
-  check-clock`), over the 40 ps budget of the specification, because two
-  spare flops sat behind one delay chain (design review, fault C-2). Run
-  r16 was built by `make signoff` from an empty build folder with the two
-  fixes, a delay chain for each cluster of ungated registers (ad76744) and
-  the swap stage's skew trim by clock buffer flavours (0f70a59). On its
-  final layout `make check-clock` passes at 35.5 ps at SS and 27.6 ps at
-  FF, with setup +26.6 ps and hold +0.2 ps on the flow's extraction
-  (`runs/r16_release.rst`). Its views and register file report are
-  built. Its sign-off run stopped the frozen check with an error, because
-  the `[frozen]` table of the metal-only change stood in the block's own
-  configuration with the final layout as its start; the table now has a
-  configuration of its own (`signoff/mxu_eco.toml`). Every other group
-  passed (30, among them slack at +26.5 ps SS and +0.072 ps FF, clocks,
-  routing, DRC, LVS, IR and gate-level simulation), but r16 has no SIGNOFF
-  PASS yet and is not signed off.
-  The whole run takes about 7.5 hours, 5.2 of them in the detailed route.
-- The hold slack at FF is +0.045 ps at sign-off on r15, with no margin.
-- The metal-only ECO ran once on a copy of r15 (`cpl_tag[0]` inverted
-  through a spare inverter, base layers unchanged, 767 s, 41 GB). Its
-  sign-off (`make signoff-eco-metal`) passes the frozen items, DRC, LVS,
-  routing, slack and electrical checks, and the testbench fails on the
-  changed netlist at the inverted tag bit, as it must for a change with
-  no RTL patch.
+- No SIGNOFF PASS on a layout that one `make signoff` built. From an empty
+  build folder the run takes about 7.5 hours on the machine of r16 and
+  more on that of r17, where the detailed route's first three passes alone
+  took 2 h 51 min.
+- The hold slack at FF is +0.045 ps at sign-off on r15 and +0.072 ps on
+  r16, with no margin.
 - Every timing figure rests on the bank's typical-only Liberty view.
+
+The metal-only ECO scripts (`flow/eco_metal.tcl`, `eco/`,
+`signoff/mxu_eco.toml`) are outside `make signoff` and CI. They ran once
+on a copy of r15's final layout, with the files of 6b116f1 and, for the
+frozen items, of e05fa7b (`cpl_tag[0]` inverted through a spare inverter,
+base layers unchanged). That run's
+sign-off passed the frozen items, DRC, LVS, routing, slack and electrical
+checks, and the testbench failed on the changed netlist at the inverted
+tag bit, as it must for a change with no RTL patch.
 
 Figures are from run r15 unless the table names another run.
 
@@ -143,7 +149,7 @@ last landing check.
 | `make check-latency`, `check-reset-x`, `check-floorplan`, `check-scan`, `check-vt`, `check-clock`, `check-scan-enable`, `check-faults` | own checks |
 | `make hold-buffers` | hold buffers by path class, clock gate and skew |
 | `make prove-row-zero` | k-induction proof that mutant survivor 111 is equivalent at the ports (about 6 minutes, outside CI) |
-| `make signoff` | everything to GDS, views and the register file report, then `signoff` and the own checks on the final layout (about 7.5 hours from an empty build folder on 8 threads, the detailed route on 14; in run r16 the stages up to the global route took 67 minutes, the detailed route 5.2 hours at 27 GB, the ECO stage 23 minutes with a 40 GB peak, the swap and final stages 11 minutes) |
+| `make signoff` | everything to GDS, views and the register file report, then `signoff` and the own checks on the final layout (about 7.5 hours from an empty build folder on 8 threads, the detailed route on 14; in run r16 the stages up to the global route took 67 minutes, the detailed route 5.2 hours at 27 GB, the ECO stage 23 minutes with a 40 GB peak, the swap and final stages 11 minutes; in run r17 the detailed route's passes 0 to 4 took 4.0 hours) |
 | `make model` | Murphi ordering models (outside CI) |
 | `make ci` | the landing checks |
 
