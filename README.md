@@ -133,7 +133,7 @@ The test command is `make ci`. It runs the bench with its mutants under
 `signoff`, the flow through placement, the early sign-off on the placed
 database, the floorplan, latency, four-state reset, scan flush and
 threshold-voltage checks, and the fault cases of those checks, and ends with
-a line of passed and failed steps. It took 41 minutes on 8 threads in the
+a line of passed and failed steps. It took 37 minutes on 8 threads in the
 last landing check.
 
 | Target | Does |
